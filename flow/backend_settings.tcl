@@ -1,7 +1,7 @@
 # Back-end settings by stage
 
-# The back end shares the machine with placement runs, so it takes fewer threads than settings.tcl gives
-set backend_threads 6
+# The back end takes the threads of settings.tcl; detailed routing, which runs alone, takes more
+set backend_threads 8
 
 # Cells that the tree and the repairs must not add
 set backend_dont_use {
@@ -39,7 +39,7 @@ set grt_repair_timing 1
 set grt_setup_limit -0.3
 
 # Detailed routing
-set drt_threads 6
+set drt_threads 12
 set drt_end_iteration 64
 
 # Finish: plain fill, since the kit's decap cells break M1.b

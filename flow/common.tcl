@@ -117,3 +117,29 @@ proc report_timing_stage {name} {
   close $summary
   puts "[exec cat $path.summary.txt]"
 }
+
+# Remove the strings of rebuffer cells that setup repair leaves on side paths: a rebuffer whose input
+# net has no other load and is driven by another buffer. remove_buffers with no names would strip
+# every buffer, the clock tree too, so it runs only with a list.
+proc remove_rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getITerms]] != 2} {
+      continue
+    }
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend chained [$inst getName]
+      }
+    }
+  }
+  puts "removing [llength $chained] chained rebuffer cells"
+  if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+  }
+  return [llength $chained]
+}

@@ -141,6 +141,13 @@ report_timing_stage 7_cts_before_repair
 # Repair setup, then hold, at both corners
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -verbose
+
+# The first tree's repair strung 40 rebuffer cells onto the read path from one bank into the correlator
+# (4.5 ns, -1.57 ns at the end): take such strings out and repair again by sizing alone
+if {[remove_rebuffer_chains] > 0} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -skip_buffering -verbose
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose

@@ -17,25 +17,7 @@ if {$place_repair_timing} {
   repair_timing -setup
 
   # Remove the strings of rebuffer cells that repair leaves on side paths, then repair by sizing alone
-  set chained {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set input [[$inst findITerm A] getNet]
-    if {[llength [$input getITerms]] != 2} {
-      continue
-    }
-    foreach iterm [$input getITerms] {
-      if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        lappend chained [$inst getName]
-      }
-    }
-  }
-  puts "removing [llength $chained] chained rebuffer cells"
-  if {[llength $chained] > 0} {
-    remove_buffers {*}$chained
-  }
+  remove_rebuffer_chains
   estimate_parasitics -placement
   repair_timing -setup -skip_buffering
   detailed_placement

@@ -15,7 +15,9 @@ create_blockage -soft -region [list $strip_x0 $core_y0 $strip_x1 $keepout_y]
 create_blockage -max_density $channel_density -region [list $core_x0 $c1_y0 $strip_x0 $c1_y1]
 create_blockage -max_density $channel_density -region [list $core_x0 $c2_y0 $strip_x0 $c2_y1]
 
-global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+# No padding, and timing-driven buffering not kept inside the placer: either raised the target density to
+# 0.98 and packed the lanes' region to 80-88% in 100 um windows, where the tree's buffers then had no room
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 # Drop the channel limits, which the legalizer would take as hard blockages
 foreach blockage [[ord::get_db_block] getBlockages] {
@@ -31,6 +33,11 @@ stitch_scan_chains $scan_chains clk_core clk_host $out/reports/scan_chains.txt
 # Fail on unconstrained endpoints and other constraint gaps
 if {![check_setup -verbose]} {
   error "check_setup found unconstrained or unclocked logic"
+}
+
+# Give every eight constant pins a tie cell beside them: one tie drove 1,716 reset pins of registers without a reset
+foreach tie [list $tie_high $tie_low] {
+  repair_tie_fanout -separation 1 -max_fanout 8 [join $tie /]
 }
 
 # Repair slew, capacitance, fanout and long wires on the placed estimate

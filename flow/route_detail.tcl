@@ -21,9 +21,7 @@ set_routing_layers -signal $route_layers -clock $route_layers
 # Route with a fixed thread count
 set_thread_count $drt_threads
 set markers_file $out/reports/9_route_drc.rpt
-detailed_route -output_drc $markers_file -droute_end_iter $drt_end_iteration \
-  -bottom_routing_layer [lindex [split $route_layers -] 0] -top_routing_layer [lindex [split $route_layers -] 1] \
-  -verbose 1
+detailed_route -output_drc $markers_file -droute_end_iter $drt_end_iteration -verbose 1
 set_thread_count $backend_threads
 
 # Repair antennas that the routed wires break, and route the changed nets again
@@ -31,9 +29,7 @@ if {[check_antennas -report_file $out/reports/9_antennas.rpt] > 0} {
   repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
   global_connect
   set_thread_count $drt_threads
-  detailed_route -output_drc $markers_file -droute_end_iter $drt_end_iteration \
-    -bottom_routing_layer [lindex [split $route_layers -] 0] -top_routing_layer [lindex [split $route_layers -] 1] \
-    -verbose 1
+  detailed_route -output_drc $markers_file -droute_end_iter $drt_end_iteration -verbose 1
   set_thread_count $backend_threads
   check_antennas -report_file $out/reports/9_antennas.rpt
 }

@@ -31,7 +31,9 @@ if {$grt_repair_timing && $overflow == 0} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion
   estimate_parasitics -global_routing
-  repair_timing -setup -verbose
+  # Sizing and pin swaps only: buffering here strung 496 rebuffer cells onto side paths, and removing
+  # them from a routed database crashed the global router (signal 11 in removeNet)
+  repair_timing -setup -skip_buffering -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
   global_route -start_incremental
   detailed_placement
@@ -39,12 +41,18 @@ if {$grt_repair_timing && $overflow == 0} {
   set overflow [congestion_overflow $congestion]
 }
 
-# Protect long nets with diodes, and connect the diodes' supplies
-repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-global_connect
-check_placement -verbose
-check_antennas -report_file $out/reports/8_antennas.rpt
-set overflow [expr {max($overflow, [congestion_overflow $congestion])}]
+# Protect long nets with diodes, and connect the diodes' supplies. Under overflow each repair round
+# reroutes the congested nets again (5,400 s on the first try, which then stopped with GRT-0232), so
+# the repair waits for a route without overflow.
+if {$overflow == 0} {
+  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  global_connect
+  check_placement -verbose
+  check_antennas -report_file $out/reports/8_antennas.rpt
+  set overflow [expr {max($overflow, [congestion_overflow $congestion])}]
+} else {
+  puts "antenna repair left for a route without overflow ($overflow)"
+}
 
 # Report
 estimate_parasitics -global_routing

@@ -13,6 +13,9 @@ set defines [lmap define $::env(RTL_DEFINES) { string cat -D $define }]
 read_slang --keep-hierarchy --ignore-assertions --top $top {*}$defines {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Keep the registers that the RTL copies on purpose (names ending in _copy), which opt_merge would fold into one
+setattr -set keep 1 {c:$driver$*_copy}
+
 # Elaborate and optimize per module
 synth -top $top -booth -run :fine
 synth -top $top -run fine:check

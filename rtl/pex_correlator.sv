@@ -47,6 +47,8 @@ module pex_correlator
   logic       stage1_phase;
   logic [2:0] stage1_slot;
   logic       stage2_valid;
+  logic [3:0] stage2_tap;
+  logic       stage2_phase;
   logic       stage2_first;
   logic       stage2_last;
   logic [2:0] stage2_slot;
@@ -61,8 +63,8 @@ module pex_correlator
   logic       acc_done;
   logic [2:0] acc_slot;
 
-  logic signed [7:0]  coef;
   logic signed [7:0]  coef_next;
+  logic signed [7:0]  coef [NUM_ANT];
   logic signed [15:0] data_i [NUM_ANT];
   logic signed [15:0] data_q [NUM_ANT];
 
@@ -70,8 +72,8 @@ module pex_correlator
   logic signed [19:0] high_q [NUM_ANT];
   logic signed [19:0] low_i [NUM_ANT];
   logic signed [19:0] low_q [NUM_ANT];
-  logic signed [23:0] product_i [NUM_ANT];
-  logic signed [23:0] product_q [NUM_ANT];
+  logic signed [27:0] product_i [NUM_ANT];
+  logic signed [27:0] product_q [NUM_ANT];
   logic signed [27:0] acc_i [NUM_ANT];
   logic signed [27:0] acc_q [NUM_ANT];
 
@@ -158,6 +160,8 @@ module pex_correlator
       stage1_phase <= 1'b0;
       stage1_slot <= '0;
       stage2_valid <= 1'b0;
+      stage2_tap <= '0;
+      stage2_phase <= 1'b0;
       stage2_first <= 1'b0;
       stage2_last <= 1'b0;
       stage2_slot <= '0;
@@ -177,6 +181,8 @@ module pex_correlator
       stage1_phase <= read_delay[0];
       stage1_slot <= read_slot;
       stage2_valid <= stage1_valid;
+      stage2_tap <= stage1_tap;
+      stage2_phase <= stage1_phase;
       stage2_first <= stage1_tap == 4'd0;
       stage2_last <= stage1_tap == 4'd8;
       stage2_slot <= stage1_slot;
@@ -193,41 +199,51 @@ module pex_correlator
     end
   end
 
-  // select the template tap while the read is in flight
+  // Select the template tap a stage after the read returns. Each channel
+  // keeps its own copy, which synthesis must not merge, because one register
+  // driving all four multipliers missed setup after the clock tree.
   always_comb begin
-    if (stage1_phase) begin
-      coef_next = tmpl_p1[8*stage1_tap+:8];
+    if (stage2_phase) begin
+      coef_next = tmpl_p1[8*stage2_tap+:8];
     end else begin
-      coef_next = tmpl_p0[8*stage1_tap+:8];
+      coef_next = tmpl_p0[8*stage2_tap+:8];
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    coef <= coef_next;
+  for (genvar a = 0; a < NUM_ANT; a++) begin : channel_coef
+    (* keep *) logic signed [7:0] coef_copy;
+
+    always_ff @(posedge gated_clk) begin
+      coef_copy <= coef_next;
+    end
+
+    assign coef[a] = coef_copy;
   end
 
-  // multiply and accumulate, one antenna per channel
-  for (genvar a = 0; a < NUM_ANT; a++) begin : antenna_data
-    assign data_i[a] = rd_data[a][31:16];
-    assign data_q[a] = rd_data[a][15:0];
-  end
-
-  // Multiply by the upper and the lower half of the tap, then add the halves
-  // in a stage of their own, so that the bank's read mux and the wires from
-  // the banks come before a short multiplier.
+  // Register the read data at the correlator, so that the wires from the
+  // banks take a stage of their own ahead of the multipliers.
   always_ff @(posedge gated_clk) begin
     for (int a = 0; a < NUM_ANT; a++) begin
-      high_i[a] <= 20'(data_i[a]) * 20'(signed'(coef[7:4]));
-      high_q[a] <= 20'(data_q[a]) * 20'(signed'(coef[7:4]));
-      low_i[a] <= 20'(data_i[a]) * 20'(signed'({1'b0, coef[3:0]}));
-      low_q[a] <= 20'(data_q[a]) * 20'(signed'({1'b0, coef[3:0]}));
+      data_i[a] <= rd_data[a][31:16];
+      data_q[a] <= rd_data[a][15:0];
     end
   end
 
+  // multiply by the upper and the lower half of the tap
   always_ff @(posedge gated_clk) begin
     for (int a = 0; a < NUM_ANT; a++) begin
-      product_i[a] <= (24'(high_i[a]) <<< 4) + 24'(low_i[a]);
-      product_q[a] <= (24'(high_q[a]) <<< 4) + 24'(low_q[a]);
+      high_i[a] <= 20'(data_i[a]) * 20'(signed'(coef[a][7:4]));
+      high_q[a] <= 20'(data_q[a]) * 20'(signed'(coef[a][7:4]));
+      low_i[a] <= 20'(data_i[a]) * 20'(signed'({1'b0, coef[a][3:0]}));
+      low_q[a] <= 20'(data_q[a]) * 20'(signed'({1'b0, coef[a][3:0]}));
+    end
+  end
+
+  // add the halves into the accumulator
+  always_comb begin
+    for (int a = 0; a < NUM_ANT; a++) begin
+      product_i[a] = (28'(high_i[a]) <<< 4) + 28'(low_i[a]);
+      product_q[a] = (28'(high_q[a]) <<< 4) + 28'(low_q[a]);
     end
   end
 
@@ -235,11 +251,11 @@ module pex_correlator
     for (int a = 0; a < NUM_ANT; a++) begin
       if (stage4_valid) begin
         if (stage4_first) begin
-          acc_i[a] <= {{4{product_i[a][23]}}, product_i[a]};
-          acc_q[a] <= {{4{product_q[a][23]}}, product_q[a]};
+          acc_i[a] <= product_i[a];
+          acc_q[a] <= product_q[a];
         end else begin
-          acc_i[a] <= acc_i[a] + {{4{product_i[a][23]}}, product_i[a]};
-          acc_q[a] <= acc_q[a] + {{4{product_q[a][23]}}, product_q[a]};
+          acc_i[a] <= acc_i[a] + product_i[a];
+          acc_q[a] <= acc_q[a] + product_q[a];
         end
       end
     end

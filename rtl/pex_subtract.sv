@@ -48,16 +48,12 @@ module pex_subtract
   logic       write_last;
   logic [4:0] since_metric;
 
-  logic signed [7:0]  coef;
   logic signed [7:0]  coef_next;
+  logic signed [7:0]  coef [NUM_ANT];
   logic signed [17:0] held_z_i [FIRST_GROUP];
   logic signed [17:0] held_z_q [FIRST_GROUP];
   logic signed [17:0] z_i [NUM_ANT];
   logic signed [17:0] z_q [NUM_ANT];
-  logic signed [21:0] high_i [NUM_ANT];
-  logic signed [21:0] high_q [NUM_ANT];
-  logic signed [21:0] low_i [NUM_ANT];
-  logic signed [21:0] low_q [NUM_ANT];
   logic signed [25:0] product_i [NUM_ANT];
   logic signed [25:0] product_q [NUM_ANT];
 
@@ -145,25 +141,25 @@ module pex_subtract
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    coef <= coef_next;
-  end
+  // Keep a copy of the tap for each channel, which synthesis must not merge,
+  // because one register driving all four multipliers missed setup after the
+  // clock tree.
+  for (genvar a = 0; a < NUM_ANT; a++) begin : channel_coef
+    (* keep *) logic signed [7:0] coef_copy;
 
-  // Multiply by the upper and the lower half of the tap. The write stage
-  // adds the halves while the residual word is read.
-  always_ff @(posedge gated_clk) begin
-    for (int a = 0; a < NUM_ANT; a++) begin
-      high_i[a] <= 22'(z_i[a]) * 22'(signed'(coef[7:4]));
-      high_q[a] <= 22'(z_q[a]) * 22'(signed'(coef[7:4]));
-      low_i[a] <= 22'(z_i[a]) * 22'(signed'({1'b0, coef[3:0]}));
-      low_q[a] <= 22'(z_q[a]) * 22'(signed'({1'b0, coef[3:0]}));
+    always_ff @(posedge gated_clk) begin
+      coef_copy <= coef_next;
     end
+
+    assign coef[a] = coef_copy;
   end
 
-  always_comb begin
+  // Multiply in full, so that the write stage, whose registers sit by the
+  // banks, holds only the subtraction and the wires.
+  always_ff @(posedge gated_clk) begin
     for (int a = 0; a < NUM_ANT; a++) begin
-      product_i[a] = (26'(high_i[a]) <<< 4) + 26'(low_i[a]);
-      product_q[a] = (26'(high_q[a]) <<< 4) + 26'(low_q[a]);
+      product_i[a] <= 26'(z_i[a]) * 26'(coef[a]);
+      product_q[a] <= 26'(z_q[a]) * 26'(coef[a]);
     end
   end
 
