@@ -8,3 +8,6 @@ place-milestone,bca04e4,detailed placement,-0.161,-1.936,-0.659,0,,965718,within
 abc-4500,452c15d,detailed placement,-0.558,-8.159,-0.666,0,,,ABC target 4.5 ns instead of 6 ns: no gain; 6 ns kept
 cts-first,d6792bb,clock tree,-2.678,-191.4,0.054,,,1116232,copy of the 51473b6 placement; hold repaired at both corners
 route-global-first,d6792bb,global route,-5.216,-802.5,-0.195,35,,,stopped: overflow in band M; detailed routing not started
+place-no-padding,241a12f+flow edits of e4913c1,detailed placement,-0.456,,,0,,,placement without padding or kept timing-driven buffers; ties per pin (8881); before the RTL change of e4913c1
+cts-second,241a12f+flow edits of e4913c1,clock tree,-0.675,-32.632,0.049,,,,rebuffer strings removed after repair (417 cells); hold met at both corners
+route-global-second,241a12f+flow edits of e4913c1,global route,-1.522,-310.931,0.013,0,,,overflow 0; antennas 0 after repair; sizing-only repair; detailed routing started and not finished in the session
