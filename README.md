@@ -45,9 +45,11 @@ Open:
 
 - Placement timing (-0.161 ns) meets the milestone of -0.40 ns but not yet sign-off; the worst paths are the lanes'
   z sums (see `runs/`).
-- The clock tree and global route have run once (run cts-first: setup -2.68 ns after the tree, 35 overflow at global
-  route), and detailed routing, fill, GDS and the whole sign-off run have scripts but no run yet. The causes and next
-  steps are in `runs/cts-first.rst`.
+- The clock tree and global route have run twice. The second run (runs/route-global-second.rst) ended global routing
+  with no overflow and no antenna violation, at -1.52 ns of setup and +0.013 ns of hold at the fast corner. Its worst
+  paths led to the RTL change of commit e4913c1 (read data registered at the correlator, full multiply in the
+  subtract), which passes the bench but has not yet been through layout. Detailed routing, fill, GDS and the whole
+  sign-off run have scripts but no finished run.
 - The locked cycles-per-path limit of 4,196 is stated for four lanes and stands in `signoff/pending`.
 - The final revision (sub-bin refinement) is not built.
 
