@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 -include model/model.mk
 -include ci.mk
+-include signoff.mk
 
 # Design and run
 RUN ?= pex_base
@@ -28,7 +29,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -threads 8 -exit
 TIME := /usr/bin/time -f "%e s, %M kB"
 
-.PHONY: synth outline floorplan scan pdn place-global place check-floorplan check-floorplan-selftest ci-flow clean-flow FORCE
+.PHONY: synth outline floorplan scan pdn place-global place check-floorplan check-floorplan-selftest check-clocks check-clocks-selftest ci-flow clean-flow FORCE
 
 synth: $(OUT)/1_synth.v
 outline: $(OUT)/1_synth.v
@@ -91,6 +92,14 @@ check-floorplan: $(FLOORPLAN_DB)
 check-floorplan-selftest: $(FLOORPLAN_DB)
 	CHECK_DATABASE=$(FLOORPLAN_DB) tclsh scripts/check_floorplan_selftest.tcl 2>&1 | tee $(OUT)/logs/check_floorplan_selftest.log
 
+# Clock tree targets on the final database: fanout, SRAM clock lead, insertion and skew per clock
+CLOCK_DB ?= $(OUT)/10_final.odb
+check-clocks: $(CLOCK_DB)
+	CHECK_DATABASE=$(CLOCK_DB) $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(OUT)/logs/check_clocks.log
+
+check-clocks-selftest: $(CLOCK_DB)
+	CHECK_DATABASE=$(CLOCK_DB) SELFTEST_DIR=$(OUT)/selftest_clocks tclsh scripts/check_clocks_selftest.tcl 2>&1 | tee $(OUT)/logs/check_clocks_selftest.log
+
 # Continuous integration: synthesis through global placement
 ci-flow: $(OUT)/5_global_place.odb
 
@@ -99,3 +108,4 @@ clean-flow:
 
 FORCE:
 -include flow/backend.mk
+-include scripts/netlist_sim.mk

@@ -35,9 +35,63 @@ if {![check_setup -verbose]} {
   error "check_setup found unconstrained or unclocked logic"
 }
 
-# Give every eight constant pins a tie cell beside them: one tie drove 1,716 reset pins of registers without a reset
+# Split a list of pins by halves across their wider spread until each group has at most limit pins
+proc split_by_location {pins limit} {
+  if {[llength $pins] <= $limit} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins { lindex [$pin getAvgXY] 1 }]
+  set ys [lmap pin $pins { lindex [$pin getAvgXY] 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index 0 [lmap pin $pins { list [lindex [$pin getAvgXY] $axis] $pin }]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 1 }]
+  set high [lmap entry [lrange $sorted $half end] { lindex $entry 1 }]
+  return [concat [split_by_location $low $limit] [split_by_location $high $limit]]
+}
+
+# Give every group of nearby constant pins a tie cell at its centre. One tie drove 1,716 reset pins of
+# registers without a reset, and repair_tie_fanout gives each pin a tie of its own (8,689 cells, 95,000 um2).
+proc cluster_tie_loads {master_name port limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  set originals [lmap inst [$block getInsts] { expr {[$inst getMaster] eq $master ? $inst : [continue]} }]
+  foreach inst $originals {
+    set net [[$inst findITerm $port] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    foreach group [split_by_location $loads $limit] {
+      set xs [lmap iterm $group { lindex [$iterm getAvgXY] 1 }]
+      set ys [lmap iterm $group { lindex [$iterm getAvgXY] 2 }]
+      set name "tie_[incr count]_[string range $master_name end-1 end]"
+      set tie [odb::dbInst_create $block $master $name]
+      $tie setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      $tie setPlacementStatus PLACED
+      set tie_net [odb::dbNet_create $block "${name}_net"]
+      $tie_net setSigType [$net getSigType]
+      [$tie findITerm $port] connect $tie_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $tie_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  return $count
+}
+
 foreach tie [list $tie_high $tie_low] {
-  repair_tie_fanout -separation 1 -max_fanout 8 [join $tie /]
+  puts "[lindex $tie 0]: [cluster_tie_loads {*}$tie 8] cells, each for at most 8 pins"
 }
 
 # Repair slew, capacitance, fanout and long wires on the placed estimate
