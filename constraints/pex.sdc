@@ -118,6 +118,19 @@ if {$mode eq "func"} {
   set_false_path -hold -from $reset_inputs
 }
 
+# In scan shift both clocks run at 40 ns and are timed as related, yet each reset pin still reaches the other
+# clock's request catch and, through the bypass, its synchronizer.
+if {$mode eq "shift"} {
+  # The host reset pin crosses into clk_core asynchronously in this mode too, so only its delay is bounded
+  set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_host_n] -to [get_clocks clk_core]
+  # The pin is held high while shifting and its release is synchronized, so hold and removal do not apply
+  set_false_path -hold -from [get_ports rst_host_n] -to [get_clocks clk_core]
+  # The core reset pin crosses into clk_host asynchronously in this mode too, so only its delay is bounded
+  set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks clk_host]
+  # The pin is held high while shifting and its release is synchronized, so hold and removal do not apply
+  set_false_path -hold -from [get_ports rst_core_n] -to [get_clocks clk_host]
+}
+
 # Record FIFO between clk_core and clk_host. Synthesis may merge a Gray bit with its binary twin, so the
 # bounds name the other clock and the receiving registers' data pins rather than the sending registers.
 set fifo u_record.u_fifo
@@ -127,7 +140,7 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pin
 # The synchronizer takes any value of the write pointer, so hold does not apply
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins $fifo.u_wr_ptr_sync.meta*/D]
 
-# Read pointer into clk_core, for the same reason
+# Read pointer into clk_core: a Gray step must reach the synchronizer within a cycle
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_host] -to [get_pins $fifo.u_rd_ptr_sync.meta*/D]
 # The synchronizer takes any value of the read pointer, so hold does not apply
 set_false_path -hold -from [get_clocks clk_host] -to [get_pins $fifo.u_rd_ptr_sync.meta*/D]

@@ -3,10 +3,16 @@
 include = "signoff/pex_base.limits.toml"
 design = "designs/pex_base.json"
 
+# About 65,000 instances after the tree and repair, so every tool gets three times its time-out
+patience = 3
+
 [files]
 synth = "build/flow/pex_base/1_synth.v"
 odb = "build/flow/pex_base/10_final.odb"
 gds = "build/flow/pex_base/10_final.gds"
+
+# The supplies are fed over their block pins, the TopMetal1 straps, where the chip's TopMetal2 grid lands on them.
+# That is the command's default, so [power] names no sources.
 
 # Functional mode and scan shift
 [[mode]]
@@ -41,9 +47,9 @@ reason = "test mode drives the registers' resets from the pins through the synch
 # Record FIFO pointers, Gray coded
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_record.u_fifo.wr_ptr_gray", "u_record.u_fifo.rd_ptr_gray"]
+from = ["u_record.u_fifo.wr_ptr_gray", "u_record.u_fifo.rd_ptr_gray", "u_record.u_fifo.wr_ptr[2]_reg", "u_record.u_fifo.rd_ptr[2]_reg"]
 stages = 3
-reason = "Gray pointers of the record FIFO, one bit changing per step"
+reason = "Gray pointers of the record FIFO, one bit changing per step; the Gray top bit equals the binary pointer's top bit, so synthesis keeps one register (wr_ptr[2], rd_ptr[2]) for both"
 
 # Record FIFO words, read into rec_data
 [[crossing]]
