@@ -94,8 +94,9 @@ check-floorplan-selftest: $(FLOORPLAN_DB)
 
 # Clock tree targets on the final database: fanout, SRAM clock lead, insertion and skew per clock
 CLOCK_DB ?= $(OUT)/10_final.odb
+CLOCK_SPEF ?= $(OUT)/9_route.spef
 check-clocks: $(CLOCK_DB)
-	CHECK_DATABASE=$(CLOCK_DB) $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(OUT)/logs/check_clocks.log
+	CHECK_DATABASE=$(CLOCK_DB) CHECK_SPEF=$(CLOCK_SPEF) $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(OUT)/logs/check_clocks.log
 
 check-clocks-selftest: $(CLOCK_DB)
 	CHECK_DATABASE=$(CLOCK_DB) SELFTEST_DIR=$(OUT)/selftest_clocks tclsh scripts/check_clocks_selftest.tcl 2>&1 | tee $(OUT)/logs/check_clocks_selftest.log

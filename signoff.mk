@@ -5,9 +5,11 @@ SIGNOFF_OUT := build/signoff/$(RUN)
 
 .PHONY: signoff signoff-command signoff-scripts
 
-# Run the command and every own script, even when one of them fails, and fail at the end if any did
-signoff: gds
-	$(MAKE) -k signoff-command signoff-scripts
+# Route even where global routing misses the setup gate, so that every run reaches GDS and sign-off. Then run
+# the command and every own script, even when one of them fails, and fail at the end if any did.
+signoff:
+	$(MAKE) ROUTE_DESPITE_GLOBAL=1 gds
+	$(MAKE) -k ROUTE_DESPITE_GLOBAL=1 signoff-command signoff-scripts
 
 signoff-command: $(OUT)/10_final.gds
 	$(SIGNOFF) run signoff/$(RUN).toml -j 8 --out $(SIGNOFF_OUT) 2>&1 | tee $(OUT)/logs/signoff.log

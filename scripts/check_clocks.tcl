@@ -12,7 +12,19 @@ read_corners
 read_db $database
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Use the routed parasitics where they are given, the placement estimate otherwise
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  if {![file exists $::env(CHECK_SPEF)]} {
+    puts "FAIL parasitics: $::env(CHECK_SPEF) does not exist"
+    exit 1
+  }
+  read_spef $::env(CHECK_SPEF)
+  puts "parasitics from $::env(CHECK_SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "parasitics estimated from placement"
+}
 set block [ord::get_db_block]
 set failures 0
 
