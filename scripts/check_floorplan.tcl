@@ -33,19 +33,42 @@ proc overlaps {box x0 y0 x1 y1} {
   return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
 }
 
-# Routed shapes of a signal net; none before routing
+# Routed segments of a signal net as {layer x0 y0 x1 y1}, a via as a point on its top layer; none before routing
 proc wire_shapes {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return {}
   }
   set shapes {}
-  set decoder [odb::dbWireShapeItr]
+  set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  while {![$decoder end]} {
-    set shape [odb::dbShape]
-    $decoder next $shape
-    lappend shapes $shape
+  set layer ""
+  set last ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+      set last ""
+    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      if {$last eq ""} {
+        lappend shapes [list $layer $x $y $x $y]
+      } else {
+        lassign $last x0 y0
+        lappend shapes [list $layer [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x0, $x)}] [expr {max($y0, $y)}]]
+      }
+      set last [list $x $y]
+    } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set layer [$via getTopLayer]
+      if {$last ne ""} {
+        lassign $last x y
+        lappend shapes [list $layer $x $y $x $y]
+      }
+    }
   }
   return $shapes
 }
@@ -168,8 +191,10 @@ foreach net [$block getNets] {
     }
   }
   foreach shape [wire_shapes $net] {
-    if {[overlaps $shape {*}$keepout]} {
+    lassign $shape layer x0 y0 x1 y1
+    if {$x1 > [lindex $keepout 0] && $x0 < [lindex $keepout 2] && $y1 > [lindex $keepout 1] && $y0 < [lindex $keepout 3]} {
       lappend wires "[$net getName] wire"
+      break
     }
   }
 }
@@ -272,8 +297,10 @@ foreach net [$block getNets] {
     continue
   }
   foreach shape [wire_shapes $net] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $signal_top} {
-      lappend high "[$net getName] on [[$shape getTechLayer] getName]"
+    set layer [lindex $shape 0]
+    if {[$layer getRoutingLevel] > $signal_top} {
+      lappend high "[$net getName] on [$layer getName]"
+      break
     }
   }
 }

@@ -20,6 +20,8 @@ set cases {
   macro_flipped macro_orientation
   cell_in_keepout keepout_cells
   strap_in_keepout keepout_wires
+  wire_in_keepout keepout_wires
+  wire_on_top_metal layers
   pin_wrong_edge pins
   pin_on_top_metal layers
   chain_broken scan_chains

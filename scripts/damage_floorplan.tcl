@@ -49,6 +49,24 @@ switch $damage {
     set swire [lindex [[$block findNet VDD] getSWires] 0]
     odb::dbSBox_create $swire [$tech findLayer Metal5] [expr {$x - 50000}] $y [expr {$x + 50000}] [expr {$y + 2200}] STRIPE
   }
+  wire_in_keepout {
+    set net [odb::dbNet_create $block damage_wire]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath [$tech findLayer Metal3] ROUTED
+    $encoder addPoint [expr {$x - 50000}] $y
+    $encoder addPoint [expr {$x + 50000}] $y
+    $encoder end
+  }
+  wire_on_top_metal {
+    set net [odb::dbNet_create $block damage_wire]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath [$tech findLayer TopMetal1] ROUTED
+    $encoder addPoint 100000 [expr {[$die yMax] / 2}]
+    $encoder addPoint 100000 [expr {[$die yMax] / 2 + 50000}]
+    $encoder end
+  }
   pin_wrong_edge {
     set bpin [lindex [[$block findBTerm "cir_data\[0\]"] getBPins] 0]
     set box [lindex [$bpin getBoxes] 0]
