@@ -15,9 +15,16 @@ add_global_connection -net VSS -inst_pattern {.*u_macro.*} -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Keep the TopMetal1 straps out of the keep-out too, so that every strap stops at its edges
+# Keep the TopMetal1 straps out of the keep-out too, so that every strap stops at its edges. The edges are
+# rounded up to the manufacturing grid, because a third of the die height is not on it and the straps that
+# stop there came out off grid (68 TopMetal1 shapes in the kit's DRC).
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+proc on_grid {microns} {
+  global dbu grid
+  return [expr {int(ceil(round($microns * $dbu) / double($grid))) * $grid}]
+}
 odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $strap_v_layer] \
-  [expr {round($keepout_x * $dbu)}] 0 [expr {round($die_width * $dbu)}] [expr {round($keepout_y * $dbu)}]
+  [on_grid $keepout_x] 0 [on_grid $die_width] [on_grid $keepout_y]
 
 # Core grid: rails, horizontal Metal5 straps, vertical TopMetal1 straps as the block's pins, no ring.
 # Rails and Metal5 straps run the same way, so both meet the TopMetal1 straps rather than each other.
