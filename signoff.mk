@@ -14,6 +14,10 @@ signoff:
 signoff-command: $(OUT)/10_final.gds
 	$(SIGNOFF) run signoff/$(RUN).toml -j 8 --out $(SIGNOFF_OUT) 2>&1 | tee $(OUT)/logs/signoff.log
 
+# The floorplan check runs on the placed database for the start of placement, then on the final one
 signoff-scripts: $(OUT)/10_final.odb
-	$(MAKE) -k FLOORPLAN_DB=$(OUT)/10_final.odb check-floorplan check-floorplan-selftest check-clocks \
-	  check-clocks-selftest check-scan-shift check-scan-shift-selftest check-reset-x check-reset-x-selftest
+	status=0; \
+	$(MAKE) -k check-floorplan check-floorplan-selftest check-clocks check-clocks-selftest check-scan-shift \
+	  check-scan-shift-selftest check-reset-x check-reset-x-selftest || status=1; \
+	$(MAKE) -k FLOORPLAN_DB=$(OUT)/10_final.odb check-floorplan check-floorplan-selftest || status=1; \
+	exit $$status

@@ -1,9 +1,10 @@
 # Scan chain stitching by placement
 
-# Clock port that a register's clock pin comes from, through clock gates
+# Clock port that a register's clock pin comes from, through clock gates and the built tree, whose deepest
+# branches pass about 20 cells
 proc clock_source {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }

@@ -322,8 +322,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
-  # Buffers that repair added carry a bare name and number; synthesis names are escaped, hierarchical or _N_
-  if {!([regexp {^[a-z_]+[0-9]+$} [$inst getName]] && [regexp {buf|inv|dlygate} [$master getName]])} {
+  # The start counts the synthesized cells (_N_, unit instances u_*, registers) and the tie cells that
+  # placement splits. Repair, the tree, hold and antenna cells carry names of their own and come later.
+  set name [$inst getName]
+  if {[regexp {^_[0-9]+_$|^u_|_reg|\[|^tie_[0-9]+_(hi|lo)$} $name]} {
     set start_area [expr {$start_area + $area}]
   }
 }
@@ -337,9 +339,21 @@ if {![info exists start_utilization($revision)]} {
 lassign $start_utilization($revision) target tolerance
 set start [expr {$start_area / $free}]
 set placed [expr {$cell_area / $free}]
-result utilization [expr {abs($start - $target) <= $tolerance + 1e-9}] \
-  [format "%.2f%% at the start (cells %.0f um2, free %.0f um2), target %.0f%% within %.0f points" \
-    [expr {100 * $start}] $start_area $free [expr {100 * $target}] [expr {100 * $tolerance}]]
+# The start is judged before routing only, since the tree's repairs resize the synthesized cells
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set start_message [format "%.2f%% at the start (cells %.0f um2, free %.0f um2), target %.0f%% within %.0f points" \
+  [expr {100 * $start}] $start_area $free [expr {100 * $target}] [expr {100 * $tolerance}]]
+if {$routed} {
+  puts "SKIP utilization: routed database, judged on the placed one; $start_message"
+} else {
+  result utilization [expr {abs($start - $target) <= $tolerance + 1e-9}] $start_message
+}
 result utilization_placed [expr {$placed <= $placed_utilization_max}] \
   [format "%.2f%% placed with repair buffers, at most %.0f%%" [expr {100 * $placed}] [expr {100 * $placed_utilization_max}]]
 
@@ -355,7 +369,7 @@ proc follow {net seen_name} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SCD"} {
       lappend next [list register $inst]
-    } elseif {[regexp {buf|inv} [[$inst getMaster] getName]] && ![info exists seen([$inst getName])]} {
+    } elseif {[regexp {buf|inv|dlygate} [[$inst getMaster] getName]] && ![info exists seen([$inst getName])]} {
       set seen([$inst getName]) 1
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
