@@ -111,7 +111,8 @@ the test has not been written.
      - minor
      - The turnaround is budgeted at 96 cycles (section Path schedule).
      - The workload run, 5,527 cycles per path at three lanes against
-       5,561.3
+       5,561.3, and the goal path_bound_margin of the whole sign-off run
+       signoff-first
    * - DR-10
      - With only the Gray pointers bounded, the FIFO words into ``rec_data``
        are timed between the two clocks (closest edges 6.4 ps apart) and have
@@ -119,14 +120,18 @@ the test has not been written.
      - minor
      - set_max_delay 8.0 ns and set_false_path -hold on the words too,
        qualified by the synchronized write pointer (section Timing budget).
-     - Sign-off timing and crossing checks (not run yet)
+     - The whole sign-off run signoff-first: the constrained check passes
+       (every path between the clocks bounded). Its crossing check found the
+       Gray pointers' top bits kept in the binary pointers' registers, which
+       are now listed with the pointers
    * - DR-11
      - A supply ring in the core inset crosses the keep-out.
      - minor
      - No ring. The straps stop at the keep-out, and the TopMetal1 straps are
        the supply pins (section Floorplan).
-     - The floorplan check on the routed design (not run yet). On the placed
-       design it finds no wire or strap in the keep-out.
+     - The floorplan check on the routed design of run route-third finds no
+       cell, wire or strap in the keep-out, and the grid check of
+       signoff-first passes without a ring
    * - DR-12
      - The 512x32 needs 1.02 ns of hold on ``A_DIN`` and 0.89 ns on the address
        at the slow corner, so about 470 inputs need a delay cell (7,700 um2)
@@ -134,7 +139,9 @@ the test has not been written.
      - minor
      - Counted in the estimates and placed in the channels (section Timing
        budget).
-     - Hold at both corners in sign-off timing (not run yet)
+     - Open. The whole sign-off run signoff-first misses hold at
+       ``u_bank[0].u_ram[0]`` ``A_DIN`` by 0.050 ns (slow), 0.038 ns
+       (typical) and 0.027 ns (fast), 3 to 5 endpoints
    * - DR-13
      - Summing k = 0 to 7 for both phases leaves out the ninth phase-1 tap that
        the replica subtracts, and a window clamped for eight-tap reads lets the

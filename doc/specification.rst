@@ -658,10 +658,18 @@ the registers without the synchronizers, so the tester controls every reset.
 Both pins are 0 in functional mode. The SRAMs are not in the chains, but their
 DOUT registers are.
 
-The scan replacement turns all 7,476 flops into ``sg13g2_sdfrbpq_1``. Chains 0
-to 6 hold 1,056 or 1,057 flops each, and chain 7 holds the 78 flops of the host
-side, so a full load takes 1,057 shifts, 42.3 us at 25 MHz. A shift simulation
-through every chain is one of the project's checks and has not been run yet.
+The scan replacement turns all 7,305 flops into ``sg13g2_sdfrbpq_1``. Chains 0
+to 5 hold 1,032 flops each, chain 6 holds 1,028, and chain 7 holds the 85 flops
+of the host side, so a full load takes 1,032 shifts, 41.3 us at 25 MHz. Each
+chain ends on a register with a reset, so ``scan_out`` is known after reset in
+functional mode, and no chain ends on a synchronizer's first stage.
+
+``make check-scan-shift`` shifts a random pattern through all eight chains of
+the layout netlist at once and compares every ``scan_out`` with its
+``scan_in``, delayed by the chain's length. ``make check-reset-x`` runs the
+netlist in Icarus from unknown registers through both resets and fails on any
+unknown bit of ``cir_ready``, ``rec_valid``, ``rec_data`` or ``scan_out``. Each
+has a self-test on a damaged copy of the netlist.
 
 Floorplan
 ---------
@@ -679,8 +687,9 @@ and the die is the W at which the cell area equals 0.48 x F.
 ``make outline`` measures the cell area of the synthesized netlist, with every
 flop at the area of its scan flop and without ABC's buffers. It solves for W,
 rounds W up to a multiple of 0.96 um so that the height lies on the database
-grid, and writes ``flow/outline.tcl``. The committed outline was sized from the
-netlist of commit 6e9d17c:
+grid, and writes ``flow/outline.tcl``. The outline was sized from the netlist of
+the frozen RTL (commit e4913c1), synthesized with the Kogge-Stone adder map of
+commit 1ddf0cb, and is the one that the limits hold from RTL freeze on:
 
 .. list-table::
    :header-rows: 1
@@ -688,52 +697,44 @@ netlist of commit 6e9d17c:
    * - Item
      - Value
    * - Cell area
-     - 811,271 um2 (6,071 flops at scan area)
+     - 943,238 um2 (7,305 flops at scan area)
    * - Macros
      - 1,255,690 um2
    * - Width at 48%
-     - 2,242.4 um
+     - 2,342.6 um
    * - Die
-     - 2,242.56 x 1,495.04 um (3.353 mm2)
+     - 2,343.36 x 1,562.24 um (3.661 mm2)
    * - Core (rows snapped to the site grid)
-     - 2,202.24 x 1,451.52 um, from x 20.16 and y 22.68
+     - 2,303.04 x 1,519.56 um, from x 20.16 and y 22.68
    * - Keep-out inside the core (by the formula)
-     - 540.6 x 478.3 um (0.259 mm2)
+     - 565.84 x 500.75 um (0.283 mm2)
    * - Free core area (by the formula)
-     - 1,690,510 um2
+     - 1,967,236 um2
    * - Utilization
-     - 47.99%
+     - 47.95%
    * - Utilization of the final revision (8% more logic)
      - 51.8%
 
-The channel, band, gap and strip minimums need a die at least
-(20 + 2 x 685.49 + 40 + 80 + 1) x 4 / 3 = 2,016.0 um wide, with 1 um for
-snapping. Up the die they need 40 + 4 x 219.77 + 2 x 100 + 120 + 4 x 3.78 =
-1,254.2 um, with one cell row per macro row for snapping, which a die
-1,881.3 um wide already gives.
-The width is the binding side, and the 48% outline meets it as long as the cell
-area is at least 0.535 mm2. Below that, the conflict is reported with its
-figures before the outline is fixed.
+The floorplan check measures the start of placement on the placed database,
+with the tie cells and without the repair buffers. On the globally placed design
+of the fourth run it reads 48.65% (954,507 um2 of cells over 1,962,171 um2 of
+free core), within one point of 48%. One tie cell for every eight constant pins
+(1,415 cells) makes most of the difference from the netlist's figure.
 
-The floorplan script shares the height above the four macro rows,
-1,451.52 - 4 x 219.77 = 572.44 um, in proportion to the minimums of C1,
-band M and C2 (100, 120 and 100 um), and snaps every macro row to the 3.78 um
-cell rows. C1 and C2 are 177.1 um high and band M 214.9 um, and 3.25 um are
-left above row 4. Across the die the keep-out begins at 3W / 4 = 1,681.92 um.
-Between it and the two macro columns, 1,681.92 - 20.16 - 1,370.98 - 40 - 80 =
-170.78 um are left beyond the minimums of the column gap and the strip, and
-they are shared equally. The column gap is 125.2 um and the strip 165.6 um wide.
+The channel, band, gap and strip minimums need a die at least 2,016.0 um wide
+(with 1 um for snapping), and up the die they need one 1,881.3 um wide, so the
+48% outline meets them with 327 um to spare. Below 0.535 mm2 of cells the
+conflict would be reported with its figures before the outline is fixed.
 
-Since the outline was sized, the lanes, the correlator and the subtract unit
-have gained pipeline registers. On the placed design of commit 51473b6 the
-floorplan check (``make check-floorplan``) measures 57.32% at the start
-(965,125 um2 of cells over 1,683,817 um2 of free core) and 62.18% with the
-repair buffers, so it fails against 48% within one point and 62% at most. The
-outline has to be derived again from the netlist at RTL freeze, or the logic
-reduced, before the outline is fixed.
+The floorplan script shares the height above the four macro rows in proportion
+to the minimums of C1, band M and C2 (100, 120 and 100 um), and snaps every
+macro row to the 3.78 um cell rows. C1 is 199.8 um high, band M 241.4 um and C2
+196.0 um. Across the die the keep-out begins at 3W / 4 = 1,757.52 um, and what
+is left beyond the minimums of the column gap and the strip is shared equally.
+The column gap is 163.1 um and the strip 203.2 um wide.
 
-The coordinates below are those of the current outline, origin at the
-south-west corner, in micrometres:
+The coordinates below are those of the outline, origin at the south-west
+corner, in micrometres:
 
 .. list-table::
    :header-rows: 1
@@ -743,49 +744,49 @@ south-west corner, in micrometres:
      - y (um)
      - Contents
    * - Keep-out
-     - 1,681.9 to 2,242.6
-     - 0 to 498.3
+     - 1,757.5 to 2,343.4
+     - 0 to 520.7
      - No cells, signal or clock wires, rails or straps
    * - Macro row 1 (flipped, pins up)
-     - 20.2 to 705.6, 830.9 to 1,516.4
+     - 20.2 to 705.6, 868.8 to 1,554.3
      - 22.7 to 242.5
      - Bank 0 of antennas 0 (west) and 1 (east)
    * - Channel C1
-     - 20.2 to 1,516.4
-     - 242.5 to 419.6
+     - 20.2 to 1,554.3
+     - 242.5 to 442.3
      - Bank logic, correlator MAC and subtract datapath of antennas 0 and 1
    * - Macro row 2 (pins down)
-     - 20.2 to 705.6, 830.9 to 1,516.4
-     - 419.6 to 639.4
+     - 20.2 to 705.6, 868.8 to 1,554.3
+     - 442.3 to 662.0
      - Bank 1 of antennas 0 and 1
    * - Band M
-     - 20.2 to 1,615.4
-     - 639.4 to 854.3
+     - 20.2 to 1,653.3
+     - 662.0 to 903.4
      - Ingress and configuration at the west end, steering macro at
-       x 830.9 to 1,615.4, y 786.1 to 850.5 with pins down
+       x 868.8 to 1,653.3, y 835.3 to 899.6 with pins down
    * - Macro row 3 (flipped, pins up)
-     - 20.2 to 705.6, 830.9 to 1,516.4
-     - 854.3 to 1,074.1
+     - 20.2 to 705.6, 868.8 to 1,554.3
+     - 903.4 to 1,123.2
      - Bank 0 of antennas 2 and 3
    * - Channel C2
-     - 20.2 to 1,516.4
-     - 1,074.1 to 1,251.2
+     - 20.2 to 1,554.3
+     - 1,123.2 to 1,319.2
      - Bank logic, correlator MAC and subtract datapath of antennas 2 and 3
    * - Macro row 4 (pins down)
-     - 20.2 to 705.6, 830.9 to 1,516.4
-     - 1,251.2 to 1,471.0
+     - 20.2 to 705.6, 868.8 to 1,554.3
+     - 1,319.2 to 1,539.0
      - Bank 1 of antennas 2 and 3
    * - Column gap
-     - 705.6 to 830.9
-     - 22.7 to 1,474.2
+     - 705.6 to 868.8
+     - 22.7 to 1,542.2
      - Ingress buses to C1 and C2, clock trunk
    * - Strip
-     - 1,516.4 to 1,681.9
-     - 22.7 to 498.3
+     - 1,554.3 to 1,757.5
+     - 22.7 to 520.7
      - The only way from C1 to the east region, repeaters only
    * - East region
-     - 1,516.4 to 2,222.4
-     - 498.3 to 1,474.2
+     - 1,554.3 to 2,323.2
+     - 520.7 to 1,542.2
      - Lanes, winner, subtract control, search control, FIFO (host side at the
        north edge)
 
@@ -810,7 +811,7 @@ column gap to keep the gap open.
      - Facing band M
    * - ``rec_valid``, ``rec_ready``, ``rec_data[63:0]``
      - north
-     - Above the east region, x 1,516.4 to 2,222.4
+     - Above the east region, x 1,554.3 to 2,323.2
    * - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``
      - south
      - In the column gap
@@ -818,8 +819,8 @@ column gap to keep the gap open.
      - south
      - In the strip
 
-The densest edge segment holds 48 pins in the 177.1 um of C1, a pitch of about
-3.7 um. The outline and every pin position are kept in the final revision.
+The densest edge segment holds 48 pins in the 199.8 um of C1, a pitch of about
+4.2 um. The outline and every pin position are kept in the final revision.
 
 The power grid uses Metal1 rails along the 3.78 um cell rows, horizontal
 Metal5 straps and vertical TopMetal1 straps. There is no ring, because a ring in
@@ -859,9 +860,9 @@ own.
 
 The macros block Metal1 to Metal4 over their whole area, so only Metal5 is free
 over them. The buses between units therefore run in the channels, band M, the
-column gap and the strip. A 177.1 um channel gives about 420 tracks on each
-horizontal layer, the 165.6 um strip about 345 tracks on each of Metal2 and
-Metal4, and the 125.2 um column gap about 260.
+column gap and the strip. The 199.8 um of C1 give about 475 tracks on each
+horizontal layer, the 203.2 um strip about 420 tracks on each of Metal2 and
+Metal4, and the 163.1 um column gap about 340.
 
 Timing budget
 -------------
@@ -972,7 +973,8 @@ as they are, and the macros may move.
 Known weaknesses
 ----------------
 
-The sign-off tool's mutation run leaves seven survivors. The six below change
+The sign-off tool's mutation run leaves seven survivors (whole run
+signoff-first, RTL of commit e4913c1). The six below change
 nothing that a test at the ports can see. The reasons are reasoning, not
 proofs.
 
@@ -1002,7 +1004,7 @@ proofs.
        16-bit saturation
      - The compare with 32,767 depends only on the top four bits of the shifted
        sum, so a stuck lower bit cannot change its result.
-   * - 103
+   * - 104
      - ``lane_live`` in the winner never reset
      - Every path start sets it before any lane reports a metric.
 
@@ -1011,6 +1013,19 @@ The seventh survivor (mutant 109) can be caught at the ports and is open. With
 misses the first two edges of every scan and scores its first step (delay 1,
 direction 0) with stale operands for antennas 0 and 1. Only a case whose winner
 lies at that hypothesis would show it, and no case has one yet.
+
+RTL freeze
+----------
+
+The RTL of the base revision is frozen at commit e4913c1. Its last changes came
+from the worst paths of the second back-end run: the correlator registers the
+bank read data before its multipliers, the subtract multiplies its tap in
+full, and each channel has its own copy of the tap register. The first routed
+run on that RTL found no path that needs a further RTL change. Its worst path,
+the correlator's accumulate, is answered by the Kogge-Stone adder map in
+synthesis. Every later change to ``rtl/`` needs a reason from a report, a
+review or a failing test. The outline above, sized from this RTL, is fixed for
+both revisions.
 
 Status of the figures
 ---------------------

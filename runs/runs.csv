@@ -11,3 +11,8 @@ route-global-first,d6792bb,global route,-5.216,-802.5,-0.195,35,,,stopped: overf
 place-no-padding,241a12f+flow edits of e4913c1,detailed placement,-0.456,,,0,,,placement without padding or kept timing-driven buffers; ties per pin (8881); before the RTL change of e4913c1
 cts-second,241a12f+flow edits of e4913c1,clock tree,-0.675,-32.632,0.049,,,,rebuffer strings removed after repair (417 cells); hold met at both corners
 route-global-second,241a12f+flow edits of e4913c1,global route,-1.522,-310.931,0.013,0,,,overflow 0; antennas 0 after repair; sizing-only repair; detailed routing started and not finished in the session
+place-third,22c3d0c,detailed placement,-0.773,-40.411,-0.652,,,1022081,RTL of e4913c1; outline 2331.84 x 1554.56; 1415 ties for at most 8 pins each; hold not yet repaired
+cts-third,22c3d0c,clock tree,-0.690,-33.149,0.050,,,1101598,bank read mux to correlator path gone; worst is the correlator accumulate (ripple carry)
+route-global-third,22c3d0c,global route,-1.377,-223.104,0.039,0,,1114033,overflow 0; -2.120 before repair; detailed routing run despite the -0.300 ns gate
+route-third,22c3d0c,detailed route,-1.393,-79.065,-0.068,0,0,1114033,extracted; 52 min; 29 antenna violations repaired; whole sign-off run signoff-first: SIGNOFF FAIL with every miss now pending
+signoff-first,22c3d0c,sign-off,-1.497,-120.8,-1.319,,136,1114930,signoff run with both modes; hold figure is the shift-mode removal from rst_host_n; drc count is TopMetal1 off-grid shapes
