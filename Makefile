@@ -59,7 +59,7 @@ $(OUT)/scan.stamp: $(OUT)/floorplan.stamp FORCE
 $(OUT)/pdn.stamp: $(OUT)/scan.stamp FORCE
 	$(call stamp,$@,$(COMMON) flow/pdn.tcl,,$<)
 $(OUT)/global_place.stamp: $(OUT)/pdn.stamp FORCE
-	$(call stamp,$@,$(COMMON) flow/global_place.tcl,,$<)
+	$(call stamp,$@,$(COMMON) flow/global_place.tcl flow/scan_chains.tcl,,$<)
 $(OUT)/detail_place.stamp: $(OUT)/global_place.stamp FORCE
 	$(call stamp,$@,$(COMMON) flow/detail_place.tcl flow/layout_image.py,$(PLACE_REPAIR_TIMING),$<)
 

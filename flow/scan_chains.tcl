@@ -69,6 +69,20 @@ proc snake_order {insts strip_width} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
+# A register whose reset pin is driven by logic, not tied off
+proc has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$reset getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match "*tie*" [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Stitch chains 0 to count-2 on the core clock and the last on the host clock
 proc stitch_scan_chains {count core_clock host_clock report_path} {
   set block [ord::get_db_block]
@@ -101,11 +115,18 @@ proc stitch_scan_chains {count core_clock host_clock report_path} {
   for {set chain 0} {$chain < $count} {incr chain} {
     set members [lindex $chains $chain]
 
-    # End no chain on a synchronizer's first stage
-    set last [lindex $members end]
-    if {[string match "*meta*" [$last getName]] && [llength $members] > 1} {
-      set members [lreplace $members end-1 end $last [lindex $members end-1]]
+    # End each chain on a register with a reset, so that scan_out is known after reset, and never on a
+    # synchronizer's first stage
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+      set inst [lindex $members $index]
+      if {![string match "*meta*" [$inst getName]] && [has_reset $inst]} {
+        break
+      }
     }
+    if {$index < 0} {
+      error "scan chain $chain has no register with a reset to end on"
+    }
+    set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
 
     # Link scan_in, each register's output and scan_out
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
