@@ -8,7 +8,7 @@ PLACED ?= $(OUT)/6_detail_place.odb
 PYTHON_EXE ?= python3
 BACKEND_COMMON := $(COMMON) flow/backend_settings.tcl flow/backend_common.tcl
 
-.PHONY: cts route-global route finish gds
+.PHONY: cts route-global route finish gds figure
 
 cts: $(OUT)/7_cts.odb
 route-global: $(OUT)/8_route_global.odb
@@ -38,3 +38,7 @@ $(OUT)/10_final.odb: $(OUT)/finish.stamp $(OUT)/9_route.odb
 	$(TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(OUT)/logs/10_finish.log
 $(OUT)/10_final.gds: $(OUT)/gds.stamp $(OUT)/10_final.odb
 	$(TIME) $(PYTHON_EXE) flow/gds.py $(OUT)/10_final.def $@ 2>&1 | tee $(OUT)/logs/10_gds.log
+
+# Layout picture for the README, from the final GDS
+figure: $(OUT)/10_final.gds
+	$(PYTHON_EXE) flow/routed_image.py $< doc/figures/routed.png 900

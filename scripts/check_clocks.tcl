@@ -92,7 +92,8 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driven 1
-    } else {
+    } elseif {![string match "*antenna*" [[[$iterm getInst] getMaster] getName]]} {
+      # Antenna diodes load the net but are not fanout
       incr loads
     }
   }

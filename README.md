@@ -7,56 +7,73 @@ and reports up to eight paths (delay, direction, complex amplitude) as 64-bit re
 each path from the residual before the next search. It is one flat block in IHP SG13G2 with nine SRAM macros,
 running at 124.8 MHz (`clk_core`) and 50 MHz (`clk_host`).
 
-![Placed layout](doc/figures/placed.png)
+![Routed layout](doc/figures/routed.png)
 
-The picture shows the placed base revision (run place-milestone, `make place` at commit bca04e4): eight 512x32 CIR SRAMs in two
-columns of four rows facing each other across channels C1 and C2, the 64x64 steering SRAM in band M, the east
-region with the lanes, winner and record FIFO, and the south-east keep-out (red).
+The picture shows the routed base revision (run route-fourth, `make gds` at commit 1ddf0cb, drawn by
+`flow/routed_image.py`): eight 512x32 CIR SRAMs (blue) in two columns of four rows facing each other across
+channels C1 and C2, the 64x64 steering SRAM in band M, the east region with the lanes, winner and record FIFO,
+the vertical TopMetal1 supply straps, and the empty keep-out at the south-east corner.
 
 ## Targets and results
 
-Figures are from the slow corner (1.08 V, 125 C) with 5% OCV unless a row says otherwise.
+The design is not signed off. The last whole sign-off run (signoff-first, on run route-third) ended SIGNOFF FAIL,
+and every miss now stands in `signoff/pending` with its figure and cause, so that a new run reads SIGNOFF OPEN
+until the misses are mended. Figures are from the slow corner (1.08 V, 125 C) with 5% OCV unless a row says
+otherwise.
 
 | Target | Requirement | Measured | Run and commit |
 |---|---|---|---|
-| Sign-off of the base revision | SIGNOFF PASS | not signed off: no routed database yet | |
-| Cycles per path | 16384 / L + 100 = 5,561 at L = 3 (locked limit 4,196 is for four lanes, open) | 5,527 | bench run workload, f7f5856 |
-| Beamscan lanes | 3 to 6 | 3 | bench run workload, f7f5856 |
-| Cells (synthesis) | about 30,500 (limit 61,000 x 1.5) | 53,198 | `make synth`, bca04e4 |
-| Starting utilization | 48% | 48.35% | `make check-floorplan`, bca04e4 |
-| Outline | 3:2 | 2,357.76 x 1,571.84 um | `flow/outline.tcl`, f21938c |
-| clk_core setup after placement | >= 0 at sign-off (milestone: -0.40 ns) | -0.161 ns WNS, -1.94 ns TNS | run place-milestone, bca04e4 |
-| Hold | >= 0 at both corners | +0.054 ns slow, +0.050 ns fast after the tree (not routed) | run cts-first, d6792bb |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
+| Sign-off of the base revision | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed, 7 failed (all pending) | signoff-first, 22c3d0c |
+| Setup, clk_core | >= 0 | -1.497 ns (sign-off, route-third); P2_SETUP ns (extracted, route-fourth) | signoff-first; route-fourth, 1ddf0cb |
+| Hold, both corners | >= 0 | -0.050 ns at an SRAM `A_DIN` (sign-off, route-third); P2_HOLD ns (extracted, route-fourth) | signoff-first; route-fourth |
+| Static IR drop | 3% per rail | 0.08% (0.96 mV on VDD at 90.6 mW) | signoff-first |
+| DRC, LVS | clean | LVS clean; DRC 136 TopMetal1 shapes off grid (grid fix in commit 518dfcb, not yet rebuilt) | signoff-first |
+| Antennas | none | 1 net at ratio 361 | signoff-first |
+| Cycles per path | 16384 / L + 100 = 5,561 at L = 3 (locked limit 4,196 is for four lanes, pending) | 5,527 | signoff-first |
+| Beamscan lanes | 3 to 6 | 3 | signoff-first |
+| Cells (synthesis) | about 30,500 (limit 61,000 x 1.5) | 52,515 | `make synth`, 1ddf0cb |
+| Starting utilization | 48% | 48.65% | `make check-floorplan`, route-fourth |
+| Outline | 3:2, fixed at RTL freeze | 2,343.36 x 1,562.24 um | `flow/outline.tcl`, 1ddf0cb |
+| Scan shift, all eight chains | passes | passes (1,032 x 6, 1,028 and 85 registers) | `make check-scan-shift`, route-third |
+| No unknown control output after reset | passes | fails on `scan_out[6:0]` (route-third); passes on the placed route-fourth netlist | `make check-reset-x` |
 
 ## Status
+
+The RTL is frozen at commit e4913c1 (see the design specification, section RTL freeze). Later RTL changes need a
+reason from a report, a review or a failing test. The outline was sized from that RTL with the synthesis of commit
+1ddf0cb and stays for the final revision.
 
 Closed:
 
 - The interface specification, the design specification and the design review table (`doc/`).
 - The bit-accurate reference model with its self-test, and 16 generated test cases (`model/`, `tests/cases/`).
 - The full-size RTL with three lanes (`rtl/`), and the self-checking testbench of ten runs, which passes under the
-  sign-off tool together with coverage and mutants (`tb/`).
-- The flow from synthesis through detailed placement on the designed floorplan, the constraints by mode, and the
-  floorplan check with its self-test (`flow/`, `constraints/`, `scripts/`).
+  sign-off tool together with coverage (99.1% of lines, 97.7% of branches) and mutants (`tb/`).
+- The flow from synthesis to GDS on the designed floorplan: scan stitched by placement, both clock trees with the
+  SRAM clock pins hung early on the register tree, global and detailed routing on Metal1 to Metal5, antenna repair,
+  fill and GDS (`flow/`), with the constraints by mode (`constraints/`).
+- One whole sign-off run in both modes (runs/signoff-first.rst), and the project's own scripts, each with a
+  self-test on a damaged copy: the floorplan and scan check, the clock check, the scan shift simulation and the
+  four-state reset simulation (`scripts/`, `tb/netlist/`).
 
 Open:
 
-- Placement timing (-0.161 ns) meets the milestone of -0.40 ns but not yet sign-off; the worst paths are the lanes'
-  z sums (see `runs/`).
-- The clock tree and global route have run twice. The second run (runs/route-global-second.rst) ended global routing
-  with no overflow and no antenna violation, at -1.52 ns of setup and +0.013 ns of hold at the fast corner. Its worst
-  paths led to the RTL change of commit e4913c1 (read data registered at the correlator, full multiply in the
-  subtract), which passes the bench but has not yet been through layout. Detailed routing, fill, GDS and the whole
-  sign-off run have scripts but no finished run.
+- Setup and hold are not met (see the table). The fourth run, with the Kogge-Stone adder map, came within
+  0.117 ns after the clock tree; its routed database has not had a whole sign-off run.
+- The sign-off misses in `signoff/pending`: SRAM input hold (DR-12), the steering SRAM's pin capacitance and slew,
+  72 ports without a buffer, clock slew on tree nets that carry registers, one antenna, and the TopMetal1 grid fix,
+  which waits for a rebuild. The engineering-change stage for the last violations is not written yet.
+- The clock check finds two SRAM clock pins 0.304 and 0.302 ns ahead of their registers on route-third's
+  parasitics, against a bound of 0.30 ns.
+- Mutant 109 (lane clock enable) survives and needs a case whose winner lies at delay 1, direction 0.
 - The locked cycles-per-path limit of 4,196 is stated for four lanes and stands in `signoff/pending`.
 - The final revision (sub-bin refinement) is not built.
 
 ## Using the repository
 
 The project needs these tools on the path: `signoff` (the project's sign-off command), Yosys with `read_slang`,
-OpenROAD, Verilator 5, KLayout with its Python module (`$PYTHON_EXE`), Python 3 with NumPy, GNU make and
+OpenROAD, Verilator 5, Icarus Verilog (`iverilog`, `vvp`), KLayout with its Python module (`$PYTHON_EXE`), Python 3
+with NumPy, GNU make and
 `/usr/bin/time`, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 The test command is:
@@ -67,19 +84,26 @@ It runs the model's self-test, `signoff run signoff/pex_base.toml --only lock,de
 flow through global placement, `signoff run --early` on the placed database, and the floorplan check with its
 self-test. `.ci/run` installs the packages it needs and calls it.
 
-Other targets: `make model-check`, `make cases` (regenerates `tests/cases/`), `make synth`, `make floorplan`,
-`make place`, `make check-floorplan`, `make cts`, `make route`, `make gds`. Each stage keeps its database in
+`make signoff` rebuilds the design from the checkout to GDS (about two hours on 8 threads), runs `signoff run
+signoff/pex_base.toml` (about 80 minutes, most of it DRC) and then every own script with its self-test. Only
+SIGNOFF PASS from that command, with every own script passing, signs the design off.
+
+Other targets: `make model-check`, `make cases` (regenerates `tests/cases/`), `make synth`, `make outline`,
+`make floorplan`, `make place`, `make cts`, `make route-global`, `make route`, `make gds`, `make figure`, and the
+own checks `make check-floorplan`, `make check-clocks`, `make check-scan-shift` and `make check-reset-x`, each
+with a `-selftest` target. `make route` stops when global routing misses the -0.3 ns setup gate unless given
+`ROUTE_DESPITE_GLOBAL=1`. Each stage keeps its database in
 `build/flow/pex_base/` and reruns only when the content of its inputs changes.
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `pimento_pex` |
-| `tb/` | Top-level testbench `pex_tb` |
+| `tb/` | Top-level testbench `pex_tb`, netlist benches for scan shift and reset |
 | `model/` | Reference model, case generator and self-test |
 | `tests/cases/` | Generated packets and expected records |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts by stage, settings |
-| `scripts/` | Floorplan and scan target check |
+| `scripts/` | Floorplan, scan and clock target checks, netlist simulations, damaged inputs for their self-tests |
 | `signoff/` | Sign-off configuration, locked limits, pending list |
 | `designs/` | Design description for the sign-off tool |
 | `doc/` | Specifications, design review, figures |
