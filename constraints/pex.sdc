@@ -118,16 +118,16 @@ if {$mode eq "func"} {
   set_false_path -hold -from $reset_inputs
 }
 
-# In scan shift both clocks run at 40 ns and are timed as related, yet each reset pin still reaches the other
-# clock's request catch and, through the bypass, its synchronizer.
+# In scan shift both clocks run at 40 ns and are timed as related, so each reset pin's path into the other
+# clock's request catch and, through the bypass, into that side's registers keeps its setup and recovery
+# checks against the shift cycle. A bound of 8 ns cannot hold there, because the shift budget puts 10 ns
+# of input delay on the pins.
 if {$mode eq "shift"} {
-  # The host reset pin crosses into clk_core asynchronously in this mode too, so only its delay is bounded
-  set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_host_n] -to [get_clocks clk_core]
-  # The pin is held high while shifting and its release is synchronized, so hold and removal do not apply
+  # The host reset pin is held high while shifting and its release is synchronized in clk_core, so hold and
+  # removal into that clock do not apply
   set_false_path -hold -from [get_ports rst_host_n] -to [get_clocks clk_core]
-  # The core reset pin crosses into clk_host asynchronously in this mode too, so only its delay is bounded
-  set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks clk_host]
-  # The pin is held high while shifting and its release is synchronized, so hold and removal do not apply
+  # The core reset pin is held high while shifting and its release is synchronized in clk_host, so hold and
+  # removal into that clock do not apply
   set_false_path -hold -from [get_ports rst_core_n] -to [get_clocks clk_host]
 }
 

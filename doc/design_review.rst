@@ -141,7 +141,9 @@ the test has not been written.
        budget).
      - Open. The whole sign-off run signoff-first misses hold at
        ``u_bank[0].u_ram[0]`` ``A_DIN`` by 0.050 ns (slow), 0.038 ns
-       (typical) and 0.027 ns (fast), 3 to 5 endpoints
+       (typical) and 0.027 ns (fast), 3 to 5 endpoints. The sign-off run
+       signoff-fourth, which left out DRC and the bench, finds no SRAM input
+       among its two hold misses
    * - DR-13
      - Summing k = 0 to 7 for both phases leaves out the ninth phase-1 tap that
        the replica subtracts, and a window clamped for eight-tap reads lets the

@@ -1021,22 +1021,25 @@ The RTL of the base revision is frozen at commit e4913c1. Its last changes came
 from the worst paths of the second back-end run: the correlator registers the
 bank read data before its multipliers, the subtract multiplies its tap in
 full, and each channel has its own copy of the tap register. The first routed
-run on that RTL found no path that needs a further RTL change. Its worst path,
-the correlator's accumulate, is answered by the Kogge-Stone adder map in
-synthesis. Every later change to ``rtl/`` needs a reason from a report, a
-review or a failing test. The outline above, sized from this RTL, is fixed for
+run on that RTL missed setup by 1.4 ns in the correlator's accumulate, whose
+carry rippled. The Kogge-Stone adder map in synthesis took that to -0.676 ns at
+sign-off (run route-fourth), worst from the search control's antenna select
+into the correlator's lane registers. Those misses are left to the flow and to
+an engineering change on the routed database. Every later change to ``rtl/``
+needs a reason from a report, a review or a failing test. The outline above, sized from this RTL, is fixed for
 both revisions.
 
 Status of the figures
 ---------------------
 
-The cell counts and areas come from the synthesis of commit 51473b6, and the
-outline from the netlist of commit 6e9d17c. The band widths, macro positions,
-scan chains, utilization and placement timing come from the placed design of
-commit 51473b6. The cycles per path and the 16-cycle subtraction bound are
-measured by the ten bench runs under the sign-off tool, which all pass at
-commit 51473b6. The hold repair count, the early SRAM clock and the clock tree
-figures are the plan's estimates, because the clock tree is not built yet.
-Routing, sign-off timing with extracted parasitics, the crossing check, static
-IR drop, DRC, LVS and the scan shift simulation have not been run yet. The SRAM
-delays are read from the kit's slow-corner Liberty tables of the macros.
+The cell counts come from the synthesis of commit 1ddf0cb, which also sized the
+outline. The band widths, macro positions, scan chains and utilization come
+from the fourth back-end run (route-fourth) at that commit. The cycles per path
+and the 16-cycle subtraction bound are measured by the ten bench runs under the
+sign-off tool, on the RTL of commit e4913c1. The clock tree, routing, extracted
+timing, crossing, IR drop, LVS and scan figures come from the routed runs
+route-third and route-fourth and their sign-off runs (runs/), and the DRC
+figures only from the first whole run, on route-third. Power and IR drop rest
+on the kit's SRAM Liberty views, whose figures are estimates for the macros.
+The SRAM delays are read from the kit's slow-corner Liberty tables of the
+macros.

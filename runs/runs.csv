@@ -16,3 +16,8 @@ cts-third,22c3d0c,clock tree,-0.690,-33.149,0.050,,,1101598,bank read mux to cor
 route-global-third,22c3d0c,global route,-1.377,-223.104,0.039,0,,1114033,overflow 0; -2.120 before repair; detailed routing run despite the -0.300 ns gate
 route-third,22c3d0c,detailed route,-1.393,-79.065,-0.068,0,0,1114033,extracted; 52 min; 29 antenna violations repaired; whole sign-off run signoff-first: SIGNOFF FAIL with every miss now pending
 signoff-first,22c3d0c,sign-off,-1.497,-120.8,-1.319,,136,1114930,signoff run with both modes; hold figure is the shift-mode removal from rst_host_n; drc count is TopMetal1 off-grid shapes
+place-fourth,1ddf0cb,detailed placement,-0.351,-5.015,-0.654,,,1029899,Kogge-Stone adders; outline 2343.36 x 1562.24; start 48.65%; chains end on reset registers
+cts-fourth,1ddf0cb,clock tree,-0.117,-0.928,0.050,,,1103139,hold met at both corners
+route-global-fourth,1ddf0cb,global route,-0.940,-39.696,0.009,0,,1115063,overflow 0; -1.636 before repair
+route-fourth,1ddf0cb,detailed route,-0.502,-6.526,-0.107,0,0,1115063,extracted; 32 antenna nets repaired and rerouted; reset check and scan shift pass on the final netlist
+signoff-fourth,9648706,sign-off (partial),-0.676,-27.55,-0.120,,,1116400,no drc bench coverage mutants or rtl proof; crossings and exceptions pass; hold figure is the shift-mode removal

@@ -35,7 +35,8 @@ were open on the cycles-per-path row that stands in the pending list. It took
      - no router marker; SRAMs are black boxes in LVS
    * - power, ir
      - pass
-     - static drop 0.96 mV (0.08%) on VDD at 90.6 mW, against 3%; cell area
+     - static drop 0.96 mV (0.08%) on VDD and 0.06% on VSS at 90.6 mW, against
+       3%; cell area
        1,114,930 um2, 4.05 m of signal wire
    * - goals
      - open

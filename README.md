@@ -24,18 +24,18 @@ otherwise.
 | Target | Requirement | Measured | Run and commit |
 |---|---|---|---|
 | Sign-off of the base revision | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed, 7 failed (all pending) | signoff-first, 22c3d0c |
-| Setup, clk_core | >= 0 | -1.497 ns (sign-off, route-third); P2_SETUP ns (extracted, route-fourth) | signoff-first; route-fourth, 1ddf0cb |
-| Hold, both corners | >= 0 | -0.050 ns at an SRAM `A_DIN` (sign-off, route-third); P2_HOLD ns (extracted, route-fourth) | signoff-first; route-fourth |
-| Static IR drop | 3% per rail | 0.08% (0.96 mV on VDD at 90.6 mW) | signoff-first |
+| Setup, clk_core | >= 0 | -0.676 ns, 181 endpoints (sign-off of route-fourth); -1.497 ns in the whole run | signoff-fourth, 9648706; signoff-first |
+| Hold, both corners | >= 0 | -0.040 ns at the fast corner, two endpoints; -0.120 ns removal in shift (sign-off of route-fourth) | signoff-fourth |
+| Static IR drop | 3% per rail | VDD 0.08%, VSS 0.35% at 89.0 mW | signoff-fourth |
 | DRC, LVS | clean | LVS clean; DRC 136 TopMetal1 shapes off grid (grid fix in commit 518dfcb, not yet rebuilt) | signoff-first |
-| Antennas | none | 1 net at ratio 361 | signoff-first |
+| Antennas | none | 2 nets, ratios 341 and 278 | signoff-fourth |
 | Cycles per path | 16384 / L + 100 = 5,561 at L = 3 (locked limit 4,196 is for four lanes, pending) | 5,527 | signoff-first |
 | Beamscan lanes | 3 to 6 | 3 | signoff-first |
 | Cells (synthesis) | about 30,500 (limit 61,000 x 1.5) | 52,515 | `make synth`, 1ddf0cb |
 | Starting utilization | 48% | 48.65% | `make check-floorplan`, route-fourth |
 | Outline | 3:2, fixed at RTL freeze | 2,343.36 x 1,562.24 um | `flow/outline.tcl`, 1ddf0cb |
-| Scan shift, all eight chains | passes | passes (1,032 x 6, 1,028 and 85 registers) | `make check-scan-shift`, route-third |
-| No unknown control output after reset | passes | fails on `scan_out[6:0]` (route-third); passes on the placed route-fourth netlist | `make check-reset-x` |
+| Scan shift, all eight chains | passes | passes (1,032 x 6, 1,028 and 85 registers) | `make check-scan-shift`, route-third and route-fourth |
+| No unknown control output after reset | passes | passes (route-fourth); failed on `scan_out[6:0]` in route-third | `make check-reset-x` |
 
 ## Status
 
@@ -59,12 +59,13 @@ Closed:
 Open:
 
 - Setup and hold are not met (see the table). The fourth run, with the Kogge-Stone adder map, came within
-  0.117 ns after the clock tree; its routed database has not had a whole sign-off run.
-- The sign-off misses in `signoff/pending`: SRAM input hold (DR-12), the steering SRAM's pin capacitance and slew,
-  72 ports without a buffer, clock slew on tree nets that carry registers, one antenna, and the TopMetal1 grid fix,
-  which waits for a rebuild. The engineering-change stage for the last violations is not written yet.
-- The clock check finds two SRAM clock pins 0.304 and 0.302 ns ahead of their registers on route-third's
-  parasitics, against a bound of 0.30 ns.
+  0.117 ns after the clock tree and -0.676 ns at sign-off; its sign-off run (signoff-fourth) left out DRC, the
+  bench, coverage, mutants and the RTL proof, so the last whole run is still signoff-first.
+- The sign-off misses in `signoff/pending`: setup and hold, the steering SRAM's pin capacitance, 69 ports
+  without a buffer, clock slew on tree nets that carry registers, two antennas, and the TopMetal1 grid fix, which
+  waits for a rebuild. The engineering-change stage for the last violations is not written yet.
+- The clock check finds the four SRAM clock pins of `u_bank[0]` 0.095 to 0.148 ns late against their registers
+  on route-fourth's parasitics, where the plan wants them up to 0.3 ns early.
 - Mutant 109 (lane clock enable) survives and needs a case whose winner lies at delay 1, direction 0.
 - The locked cycles-per-path limit of 4,196 is stated for four lanes and stands in `signoff/pending`.
 - The final revision (sub-bin refinement) is not built.
