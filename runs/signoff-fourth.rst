@@ -3,7 +3,8 @@ Sign-off run on the fourth back-end run
 
 ``signoff run signoff/pex_base.toml -j 8 --only ...`` judged the routed
 database of run route-fourth with the configuration and constraints of commit
-9648706 (the crossing list and reasons that the first whole run asked for).
+9648706 (the crossing list and reasons that the first whole run asked for),
+and its timing checks ran again with the constraints of commit cc9d8bf.
 It left out DRC (80 minutes in the first run), the bench, coverage and mutants
 (the RTL is unchanged since the first run, and CI runs them) and the RTL proof
 (29 minutes; the final netlist is proved equal to the synthesized one by the
