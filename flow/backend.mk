@@ -25,7 +25,7 @@ $(OUT)/route_global.stamp: $(OUT)/cts.stamp FORCE
 $(OUT)/route.stamp: $(OUT)/route_global.stamp FORCE
 	$(call stamp,$@,$(BACKEND_COMMON) flow/route_detail.tcl,$(ROUTE_DESPITE_GLOBAL),$<)
 $(OUT)/eco.stamp: $(OUT)/route.stamp FORCE
-	$(call stamp,$@,$(BACKEND_COMMON) flow/eco.tcl,,$<)
+	$(call stamp,$@,$(BACKEND_COMMON) flow/eco.tcl,$(ECO_ROUNDS),$<)
 $(OUT)/finish.stamp: $(OUT)/eco.stamp FORCE
 	$(call stamp,$@,$(BACKEND_COMMON) flow/finish.tcl,,$<)
 $(OUT)/gds.stamp: $(OUT)/finish.stamp FORCE
@@ -38,7 +38,7 @@ $(OUT)/8_route_global.odb: $(OUT)/route_global.stamp $(OUT)/7_cts.odb
 $(OUT)/9_route.odb: $(OUT)/route.stamp $(OUT)/8_route_global.odb
 	ROUTE_DESPITE_GLOBAL=$(ROUTE_DESPITE_GLOBAL) $(TIME) $(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(OUT)/logs/9_route.log
 $(OUT)/9_eco.odb: $(OUT)/eco.stamp $(OUT)/9_route.odb
-	$(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(OUT)/logs/9_eco.log
+	ECO_ROUNDS=$(ECO_ROUNDS) $(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(OUT)/logs/9_eco.log
 $(OUT)/10_final.odb: $(OUT)/finish.stamp $(OUT)/9_eco.odb
 	$(TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(OUT)/logs/10_finish.log
 $(OUT)/10_final.gds: $(OUT)/gds.stamp $(OUT)/10_final.odb

@@ -16,81 +16,82 @@ if {$::env(FLOW_RUN) eq "pex_final"} {
 foreach {layer adjustment} $grt_layer_adjust {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set block [ord::get_db_block]
+
+# Rounds of the stage, and the setup margin of each. Rerouting the changed nets cost up to 0.5 ns on a few of
+# them in run r6a's single round (+0.050 ns on the repair's own estimate, -0.466 ns extracted), so the stage
+# extracts again after each round and repairs what the new wires broke, until timing is met or the rounds end.
+# ECO_ROUNDS may lower the count for a run short of time; make hashes it into the stage's stamp.
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne "" ? $::env(ECO_ROUNDS) : 3}]
+set eco_round_setup_margins [list $eco_setup_margin $eco_setup_margin $eco_setup_margin]
+# Register clock pins farther than this from their clock net's driver get a buffer of their own: in run r6a,
+# clk_host's leaf net clknet_4_9_0_clk_host reached u_core_request_catch 1,214 um from its sg13g2_buf_8, and
+# those pins saw 175 ps of slew at the typical corner (limit 150)
+set eco_clock_sink_reach 400.0
 
 # Time on parasitics extracted as sign-off extracts them, one set for each corner
 extract_corners 9_eco_before
 report_timing_stage 9_eco_before
 write_stage_summary 9_eco_before
 
-# Record every cell's master and place and every net's pins, to find what the repairs touch
 proc net_pins {net} {
   set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
   return [lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]]
 }
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
 
-# Repair on the extracted wires, with new and changed nets estimated from their global routes
-global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
-
-# Legalize only new and resized cells: every other cell stays where it is
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-  }
-}
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Take up the wires of every net with a new, resized or moved cell or with other pins than before (pin swaps and
-# buffers), so that the router connects them again. A net whose pins were swapped kept wires that ended at the
-# wrong pin, and detailed routing stopped on them (DRT-1010).
-set touched [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial] && (![dict exists $pins_before [$net getName]] ||
-                            [dict get $pins_before [$net getName]] ne [net_pins $net])} {
-    dict set touched [$net getName] $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+# Hang register clock pins that lie farther than reach from their clock net's driver behind buffers of their own,
+# in groups of nearby pins, so that they see a short wire's slew. SRAM clock pins keep their measured buffers.
+proc buffer_far_clock_sinks {prefix buffer_name reach group_limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      set load [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] || [$load getType] ne "CORE" || [string match sg13g2_buf_* [$load getName]] ||
+          [string match *lgcp* [$load getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lassign [pin_location $iterm] x y
+      if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $reach} {
+        lappend far $iterm
+      }
+    }
+    foreach group [expr {[llength $far] > 0 ? [split_pins_by_location $far $group_limit] : {}}] {
+      set name "${prefix}_[incr count]"
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [pin_location $iterm] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+      }
+      # The resizer's own command, so that it estimates the new nets from their global routes; buffers made with
+      # odb directly left its parasitics inconsistent (EST-0104)
+      set pins [lmap iterm $group { get_pins [pin_name $iterm] }]
+      insert_buffer -buffer_cell $buffer_name -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+      set branch [[lindex $group 0] getNet]
+      $branch setSigType CLOCK
+      puts "$name: [llength $group] register clock pins of [$net getName], farther than $reach um from its driver"
     }
   }
+  return $count
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "[dict size $touched] nets rerouted for [expr {[llength [$block getInsts]] - [dict size $before]}] new cells"
-global_route -end_incremental -congestion_report_file $out/reports/9_eco_congestion.rpt
-set overflow [congestion_overflow $out/reports/9_eco_congestion.rpt]
 
 # Route the changed nets. On a trial of this stage the router refused the old wires of 67 untouched nets as
 # non-orthogonal (DRT-1010), though none of their stored segments is: those nets lose their wires and get a new
@@ -123,16 +124,121 @@ proc route_changed_nets {markers_file} {
   error "detailed routing still refused nets after $eco_route_attempts attempts"
 }
 
-# Route the changed nets, then repair the antennas that their new wires break
-set markers_file $out/reports/9_eco_drc.rpt
-set_thread_count $drt_threads
-route_changed_nets $markers_file
-for {set round 1} {$round <= $eco_antenna_rounds && [check_antennas -report_file $out/reports/9_eco_antennas.rpt] > 0} {incr round} {
-  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-  global_connect
+# One round: repair on the extracted wires, legalize the new and resized cells, take up the touched nets' wires
+# and route them again, then repair the antennas that the new wires break. Returns the global route's overflow.
+proc eco_round {round setup_margin spef_stage} {
+  global out corners repair_slew_margin repair_cap_margin eco_hold_margin eco_clock_sink_reach cts_sink_buffer
+  global cts_cluster_size drt_threads backend_threads eco_antenna_rounds antenna_cell antenna_iterations
+  global antenna_ratio_margin
+  set block [ord::get_db_block]
+
+  # Record every cell's master and place and every net's pins, to find what the repairs touch
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+
+  # Repair on the extracted wires, with new and changed nets estimated from their Steiner trees. The estimate
+  # sets the resizer's parasitics source; without it, every net that repair changed was timed by the Liberty's
+  # default wire load (EST-0027; about 12 um of wire for one load), and run r6a's single round read +0.050 ns
+  # on its own estimate and -0.466 ns extracted. The extracted parasitics are then read again over the
+  # estimates. Incremental global routing starts only after the repair: started before it, with global routing
+  # or placement as the source, repair's moves rerouted nets from guides restored from the routed database
+  # (GRT-0304) and stopped the stage (GRT-0228, an edge's usage wrapped to 65535, and GRT-0703).
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $out/${spef_stage}_$corner.spef
+  }
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  # After repair_design, whose legalizer insert_buffer needs: without it, insert_buffer stopped with a floating
+  # point exception in dpl::Opendp::pointOffMacro
+  set clock_buffers [buffer_far_clock_sinks eco_clock_sink_$round $cts_sink_buffer $eco_clock_sink_reach $cts_cluster_size]
+  puts "round $round: $clock_buffers buffers for far register clock pins"
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+  global_route -start_incremental
+
+  # Legalize only new and resized cells: every other cell stays where it is
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Take up the wires of every net with a new, resized or moved cell or with other pins than before (pin swaps and
+  # buffers), so that the router connects them again. A net whose pins were swapped kept wires that ended at the
+  # wrong pin, and detailed routing stopped on them (DRT-1010).
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && (![dict exists $pins_before [$net getName]] ||
+                              [dict get $pins_before [$net getName]] ne [net_pins $net])} {
+      dict set touched [$net getName] $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "[dict size $touched] nets rerouted for [expr {[llength [$block getInsts]] - [dict size $before]}] new cells"
+  global_route -end_incremental -congestion_report_file $out/reports/9_eco_congestion_$round.rpt
+  set overflow [congestion_overflow $out/reports/9_eco_congestion_$round.rpt]
+
+  # Route the changed nets, then repair the antennas that their new wires break
+  set markers_file $out/reports/9_eco_drc.rpt
+  set_thread_count $drt_threads
   route_changed_nets $markers_file
+  for {set pass 1} {$pass <= $eco_antenna_rounds && [check_antennas -report_file $out/reports/9_eco_antennas.rpt] > 0} {incr pass} {
+    repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    global_connect
+    route_changed_nets $markers_file
+  }
+  set_thread_count $backend_threads
+  return $overflow
 }
-set_thread_count $backend_threads
+
+# Rounds until setup and hold are met at both corners on the new extraction, or the rounds end
+set markers_file $out/reports/9_eco_drc.rpt
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set setup [worst_slack -corner slow -max]
+  set hold [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
+  if {$round > 1 && $setup >= 0 && $hold >= 0} {
+    puts "eco: timing met after [expr {$round - 1}] rounds (setup $setup ns, hold $hold ns)"
+    break
+  }
+  puts "eco: round $round starts at setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
+  set overflow [eco_round $round [lindex $eco_round_setup_margins [expr {$round - 1}]] [expr {$round == 1 ? "9_eco_before" : "9_eco"}]]
+  extract_corners 9_eco
+  report_timing_stage 9_eco_round_$round
+  write_stage_summary 9_eco_round_$round $overflow
+}
 set antennas [check_antennas -report_file $out/reports/9_eco_antennas.rpt]
 set markers 0
 if {[file exists $markers_file]} {
@@ -141,8 +247,7 @@ if {[file exists $markers_file]} {
 puts "eco: overflow $overflow, router markers $markers, antenna nets $antennas"
 save_stage 9_eco
 
-# Report on the new extraction
-extract_corners 9_eco
+# Report on the last extraction, which the rounds read too
 report_design_area
 report_timing_stage 9_eco
 report_clock_tree $out/reports/9_eco_tree.txt
