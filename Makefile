@@ -11,8 +11,10 @@ RUN ?= pex_base
 DESIGN ?= designs/$(RUN).json
 OUT := build/flow/$(RUN)
 OUTLINE ?= flow/outline.tcl
-RTL_FILES ?= $(shell python3 flow/design_files.py files $(DESIGN))
-RTL_DEFINES ?= $(shell python3 flow/design_files.py defines $(DESIGN))
+# Taken from the design description, never from the environment: the final revision's make exports them, and the
+# base's floorplan that it builds for the pins would otherwise be synthesized from the final's RTL and defines
+RTL_FILES := $(shell python3 flow/design_files.py files $(DESIGN))
+RTL_DEFINES := $(shell python3 flow/design_files.py defines $(DESIGN))
 export FLOW_RUN := $(RUN)
 
 # The final revision takes its pins from the base's floorplan
