@@ -161,6 +161,9 @@ proc eco_round {round setup_margin spef_stage} {
   set clock_buffers [buffer_far_clock_sinks eco_clock_sink_$round $cts_sink_buffer $eco_clock_sink_reach $cts_cluster_size]
   puts "round $round: $clock_buffers buffers for far register clock pins"
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  # Setup repair strung 41 sg13g2_buf_1 rebuffer cells on one side path of u_lane[2] in the first trial of the
+  # rounds, and that path read -3.305 ns extracted; take such chains out before hold repair
+  remove_rebuffer_chains
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
   global_route -start_incremental
 
