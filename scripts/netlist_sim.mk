@@ -1,8 +1,9 @@
 # Netlist simulations
 
-NETLIST ?= build/flow/pex_base/10_final.v
-SCAN_CHAIN_REPORT ?= build/flow/pex_base/reports/scan_chains.txt
-NETLIST_SIM := build/netlist_sim
+# The run's own netlist and chains: each revision is simulated from its own layout
+NETLIST ?= $(OUT)/10_final.v
+SCAN_CHAIN_REPORT ?= $(OUT)/reports/scan_chains.txt
+NETLIST_SIM := build/netlist_sim/$(RUN)
 NETLIST_SIM_TIMEOUT ?= 600
 NETLIST_SIM_SEED ?= 1
 IVERILOG ?= iverilog
