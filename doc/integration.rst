@@ -353,8 +353,8 @@ Views
 
 ``make views`` writes the views of a revision into ``build/views/RUN/`` from
 that revision's routed database. It runs the flow only when a routed file is
-missing. The LEF and Liberty views of the base revision are also committed in
-``views/pex_base/``, and the sign-off configuration compares them with rebuilt
+missing. The LEF and Liberty views are also committed in
+``views/pex_base/`` and ``views/pex_final/``, and the sign-off configuration compares them with rebuilt
 ones.
 
 .. list-table::
@@ -458,4 +458,7 @@ and were not read back by another tool.
 Not run: the views were not used in a chip-level run. The Liberty views were
 not compared with flat timing of the block inside a chip, and the LEF
 abstract was not checked by DRC or LVS in a chip's context. The GDS is the
-flow's, and sign-off's DRC and LVS found it clean on run r6a (signoff-r6a). The final revision has no views yet.
+flow's, and sign-off's DRC and LVS found it clean on run r6a (signoff-r6a). The views of the final revision in ``views/pex_final``
+were built from run fin-second, its detailed-routed database without the ECO
+stage, so they carry its setup and hold misses (see the README); sign-off's
+``rebuilt`` check passed on them in that run.

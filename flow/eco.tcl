@@ -79,7 +79,7 @@ proc buffer_far_clock_sinks {prefix buffer_name reach group_limit} {
         incr x $pin_x
         incr y $pin_y
       }
-      # The resizer's own command, so that it estimates the new nets from their global routes; buffers made with
+      # The resizer's own command, so that it estimates the new nets itself; buffers made with
       # odb directly left its parasitics inconsistent (EST-0104)
       set pins [lmap iterm $group { get_pins [pin_name $iterm] }]
       insert_buffer -buffer_cell $buffer_name -net [get_nets [$net getName]] -load_pins $pins \

@@ -30,3 +30,6 @@ r6b,8aaa140,detailed placement,-0.411,-5.058,-0.650,,,,timing-driven net weight 
 r6a,de99dc2,ECO stage to GDS,-0.466,-4.101,0.036,0,0,1154764,extracted as sign-off extracts; sign-off read -0.466 too; -0.707 after detailed route; 40 hold buffers; 0 antenna nets
 fin-first,a59b996,global route,-1.618,-95.738,-0.097,0,,1246348,final revision; start 53.14%; pins from the base's floorplan; 54 overflow with the base's adjustments before its own
 signoff-r6a,d4c868d,sign-off (whole),-0.466,-4.099,0.019,,0,1160200,SIGNOFF FAIL: 24 passed; slack and clocks open; antenna drc electrical failed on stale pending rows; die-area goal misstated
+eco-c3,907dcda,ECO stage (trial),-3.305,-20.911,0.026,0,,1156720,r6a routed database; Steiner estimates; 41 rebuffer cells in a row on one path; round 2 stopped by a router crash
+r6d,3db9069,ECO stage to GDS,-0.323,-2.430,0.039,0,0,1155033,r6a routed database; one round with rebuffer chains removed; partial sign-off signoff-r6d: setup -0.3226 ns; 2 clock pins 168 ps; 2 slew pins
+fin-second,907dcda,detailed route then sign-off,-1.294,-48.765,-0.282,,0,1246348,final revision; ECO stage stopped (1924 violations after six iterations); SIGNOFF FAIL 23 passed; frozen pins and outline pass; DRC LVS IR pass

@@ -31,15 +31,16 @@ split between the banks and the lanes whose results it takes. No unit is guided 
 
 Release 1.0 has not been made. Neither revision is signed off, and `signoff run --release` was not run.
 
-- The base revision went from the checkout to GDS with the closure flow and its ECO stage (run r6a), and one whole
-  sign-off run followed (signoff-r6a). Its last timing miss is setup, -0.466 ns at the slow corner on 40 endpoints,
-  after three routed runs (route-third, route-fourth and r6a), each built on the previous one's diagnosis. The hand-off
-  views in `views/pex_base/` come from that database. The remaining misses stand in `signoff/pending`.
-- The final revision's RTL, model, cases and bench are done and pass (12 bench runs under the sign-off tool). Its
-  layout reached global routing (run fin-first): no detailed routing, ECO stage, views or sign-off run has been made
-  for it, so its pins and outline have not yet been proved equal to the base's.
-- One `make signoff` from a clean checkout for both levels has not been run. Each level takes about four hours on
-  this machine.
+- Base revision: run r6a went from the checkout to GDS with the ECO stage, and its whole sign-off run (signoff-r6a,
+  commit d4c868d) failed on setup (-0.466 ns) and clock-pin slew. The ECO stage now works in rounds on Steiner
+  estimates and takes out rebuffer chains (commit 3db9069); on r6a's routed database one round gave -0.323 ns on 22
+  endpoints (run r6d, partial sign-off signoff-r6d), with two new slew misses. The committed views are r6a's. See
+  runs/eco-trials.rst.
+- Final revision: routed (run fin-second) and taken through one whole sign-off run (commit 98a50a8): SIGNOFF FAIL
+  with 23 checks passed. Its pins and outline are proved equal to the base's (`[frozen]`), DRC, LVS and IR pass. Its
+  ECO stage did not converge in the time left, so slack, clocks, antenna and electrical miss as routed, and the
+  `rtl` and `mutants` checks fail on causes not yet examined. See runs/fin-second.rst.
+- One `make signoff` from a clean checkout for both levels has not been run (about four hours a level here).
 
 ## Targets and results
 
@@ -47,23 +48,23 @@ Figures are from the slow corner (1.08 V, 125 C) with 5% OCV unless a row says o
 
 | Target | Requirement | Base revision (pex_base) | Final revision (pex_final) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; slack and clocks open; antenna, DRC and electrical failed only on stale pending rows, removed since; the die-area goal fails on a locked range that misstates the outline (pending) (run signoff-r6a, commit d4c868d) | not run: the level reached global routing only |
-| Setup, clk_core | >= 0 | -0.466 ns, 40 of 15,119 endpoints (signoff-r6a) | -1.796 ns at global route after sizing, estimated (run fin-first) |
-| Hold, both corners, both modes | >= 0 | met (signoff-r6a) | met after the tree (+0.050 ns fast corner, estimated) |
-| Clock-pin slew, typical corner | 150 ps | 175.4 ps on 4 of 7,305 pins (signoff-r6a) | not measured |
-| Static IR drop | 3% per rail | 0.08% on VDD, 0.06% on VSS, fed at the crossings of an assumed chip TopMetal2 grid (signoff-r6a) | not measured |
-| DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (signoff-r6a) | not run |
-| Antennas | none | none (signoff-r6a) | not run |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; slack and clocks open; antenna, DRC and electrical failed only on stale pending rows, removed since; the die-area goal fails on a locked range that misstates the outline (pending) (run signoff-r6a, commit d4c868d) | SIGNOFF FAIL: 23 checks passed; slack open; clocks, antenna, electrical, mutants, rtl and goals fail (run fin-second, commit 98a50a8) |
+| Setup, clk_core | >= 0 | -0.466 ns, 40 of 15,119 endpoints (signoff-r6a); -0.323 ns, 22 endpoints (run r6d, partial sign-off signoff-r6d, commit 3db9069) | -1.294 ns, without the ECO stage (fin-second) |
+| Hold, both corners, both modes | >= 0 | met (signoff-r6a, signoff-r6d) | -0.282 ns shift slow, -0.127 ns fast, without the ECO stage (fin-second) |
+| Clock-pin slew, typical corner | 150 ps | 175.4 ps on 4 of 7,305 pins (signoff-r6a); 168.3 ps on 2 (signoff-r6d) | 573.8 ps on 54 of 8,049 pins (fin-second) |
+| Static IR drop | 3% per rail | 0.08% on VDD, 0.06% on VSS, fed at the crossings of an assumed chip TopMetal2 grid (signoff-r6a) | pass, same feed (fin-second) |
+| DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (signoff-r6a) | clean (fin-second) |
+| Antennas | none | none (signoff-r6a, signoff-r6d) | 1 net, ratio 289.8 (fin-second) |
 | Path turnaround (cycles per path - 16384 / lanes) | at most 100 base, 116 final | 65.7 (5,527 cycles, 3 lanes; bench, signoff-r6a) | 80.7 (5,542 cycles, 3 lanes; bench of level pex_final at commit c28a484) |
 | Beamscan lanes | 3 to 6 | 3 | 3 |
 | Cells (synthesis, without ABC buffers) | about 30,500 base, 33,000 final | 52,515 | 57,026 (+8.6%) |
 | Starting utilization | 48% base, about 52% final | 48.79% (`make check-floorplan`, r6a) | 53.14% (`make check-floorplan`, fin-first) |
-| Outline | 3:2, fixed at RTL freeze | 2,343.36 x 1,562.24 um | the same, pins copied from the base's floorplan; not yet proved by sign-off's [frozen] check |
-| Scan shift, all eight chains | passes | passes (`make check-scan-shift`, r6a) | not run |
-| No unknown control output after reset | passes | passes (`make check-reset-x`, r6a) | not run |
-| Clock skew over the registers (own check) | 0.30 ns aimed at | 0.747 ns at the slow corner (`make check-clocks`, r6a) | not run |
+| Outline | 3:2, fixed at RTL freeze | 2,343.36 x 1,562.24 um | the same; pins and outline proved equal to the base's by `[frozen]` (fin-second) |
+| Scan shift, all eight chains | passes | passes (`make check-scan-shift`, r6a and r6d) | passes (fin-second) |
+| No unknown control output after reset | passes | passes (`make check-reset-x`, r6a and r6d) | passes (fin-second) |
+| Clock skew over the registers (own check) | 0.30 ns aimed at | 0.747 ns (r6a), 0.752 ns (r6d) at the slow corner (`make check-clocks`) | 0.796 ns; three u_bank[0] SRAM clock pins up to 0.143 ns late (fin-second) |
 
-Runs r6a and fin-first are recorded in `runs/` (route-r6a.rst, closure-trials.rst and the table runs.csv).
+Runs are recorded in `runs/` (route-r6a.rst, eco-trials.rst, fin-first.rst, fin-second.rst, closure-trials.rst and the table runs.csv).
 
 ## Status
 
@@ -91,17 +92,20 @@ Closed:
 
 Open:
 
-- Setup of the base revision (-0.466 ns). The ECO stage's repair reached +0.050 ns on its own estimate, and
-  rerouting 1,802 changed nets lost it on a few; a second round of the stage was not run.
-- Clock skew over the registers is 0.747 ns against 0.30 ns aimed at, and 4 register clock pins see 175.4 ps of
-  slew at the typical corner. The trunk that the plan asks for is not built.
-- The flow's own session times the reset pins through the test-mode bypass against the functional 8 ns bound,
-  paths that sign-off's functional mode does not have (see runs/route-r6a.rst). The constraints were not changed.
-- The correlator's accumulate adders are spread over long wires in placement. Heavier timing-driven net weights
-  changed nothing (run r6b), and no region guides the unit yet.
-- The final revision's layout from detailed routing on, its views, its sign-off run and the check of its pins
-  against the base's.
-- `make ci` took 27.9 minutes at its last rehearsal, on a loaded machine, against the 20 aimed at.
+- Setup of the base revision: -0.466 ns in the last whole sign-off run, -0.323 ns after the new ECO round (r6d). The
+  worst paths end on nets that detour round an SRAM row (1,404 um routed for a 317 um span) and meet up to 0.48 ns of
+  clock skew; placement keeps the correlator's logic on both sides of the SRAM rows, and no region guides it yet. The
+  ECO stage's Steiner estimates do not see those detours; OpenROAD's incremental global routing from a routed
+  database failed as the estimate (runs/eco-trials.rst). The ECO stage still needs `repair_design` after the chain
+  removal (two slew misses in r6d).
+- Clock skew over the registers is 0.75 to 0.80 ns against 0.30 ns aimed at; the trunk that the plan asks for is not
+  built. Clock-pin slew misses remain on 2 base pins (r6d) and 54 final pins (no ECO stage).
+- The final revision: its ECO stage, whose detailed routing did not converge in time; its `rtl` check (136
+  registers' next states differ from the RTL) and mutant score (83.3%), not examined; the refinement's timing (DR-32,
+  about 35 cells of logic from `u_refine.azimuth_first` to `partial`); its placed utilization of 63.52% (at most 62%).
+- The flow's own session times the reset pins through the test-mode bypass against the functional 8 ns bound (see
+  runs/route-r6a.rst).
+- `make ci` took 35.6 minutes in CI at the last landing, against the 20 aimed at.
 
 Every miss of the base revision stands in `signoff/pending` with its figure and cause. Under the project's own key
 `clock_check` stands the clock check's skew target.
