@@ -30,13 +30,41 @@ set eco_clock_sink_reach 400.0
 # A register moves across an SRAM only where the paths that it launches keep this much more slack (ns) than its
 # D pin lacks, for the detour that they take on instead: run r6d's detour cost about 0.5 ns
 set eco_relocation_margin 0.5
+# Registers stay where placement put them. In run rel-base's round the one register moved, u_correlator.low_i[3][19],
+# drove 393 fF across the SRAM after routing and failed sign-off's electrical check, and setup ended at -0.571 ns
+# against run r6d's -0.323 ns without a move
+set eco_relocate_registers 0
 # The final revision's routed database gave the router about 30,000 shorts and spacing markers on Metal2 to Metal5
 # in the first pass after 1,032 and 1,458 nets had been taken up (runs fin-second and fin-third), and it did not
 # converge. There every net loses its wires and is routed again within its global-route guides.
 set eco_reroute_all [expr {$::env(FLOW_RUN) eq "pex_final"}]
 
+# Extract a saved database in a child process, and read its corners' parasitics here, so that this session's
+# database keeps the router's patches, which extraction drops. In run rel-base the stage extracted in its own
+# session: the router's first pass then found about 23,400 markers, as many as a whole route, and sign-off's
+# routing check counted 19,258 Min_Area markers in the saved database.
+proc extract_saved_corners {stage odb} {
+  global out corners backend_threads
+  set log $out/logs/extract_$stage.log
+  file mkdir $out/logs
+  foreach corner $corners {
+    file delete $out/${stage}_$corner.spef
+  }
+  set ::env(EXTRACT_DATABASE) $odb
+  set ::env(EXTRACT_STAGE) $stage
+  if {[catch { exec openroad -no_init -no_splash -threads $backend_threads -exit flow/extract.tcl >& $log } message]} {
+    error "extraction of $odb failed (see $log): $message"
+  }
+  foreach corner $corners {
+    if {![file exists $out/${stage}_$corner.spef]} {
+      error "extraction of $odb wrote no $out/${stage}_$corner.spef (see $log)"
+    }
+    read_spef -corner $corner $out/${stage}_$corner.spef
+  }
+}
+
 # Time on parasitics extracted as sign-off extracts them, one set for each corner
-extract_corners 9_eco_before
+extract_saved_corners 9_eco_before $out/9_route.odb
 report_timing_stage 9_eco_before
 write_stage_summary 9_eco_before
 
@@ -225,7 +253,9 @@ proc eco_round {round setup_margin spef_stage} {
   foreach corner $corners {
     read_spef -corner $corner $out/${spef_stage}_$corner.spef
   }
-  puts "round $round: [relocate_separated_registers $eco_relocation_margin] registers moved across an SRAM"
+  if {$::eco_relocate_registers} {
+    puts "round $round: [relocate_separated_registers $eco_relocation_margin] registers moved across an SRAM"
+  }
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   # After repair_design, whose legalizer insert_buffer needs: without it, insert_buffer stopped with a floating
   # point exception in dpl::Opendp::pointOffMacro
@@ -319,12 +349,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   puts "eco: round $round starts at setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
   set overflow [eco_round $round [lindex $eco_round_setup_margins [expr {$round - 1}]] [expr {$round == 1 ? "9_eco_before" : "9_eco"}]]
-  # Keep each round's database, so that a round that the router or the time stops leaves the one before it. It is
-  # saved before extraction, which drops the router's patches, as the routing stage does: run rel-base saved it
-  # after, and sign-off's routing check counted 19,258 Min_Area markers on Metal2 to Metal4 in that database
+  # Keep each round's database, so that a round that the router or the time stops leaves the one before it
   save_stage 9_eco_round_$round
   set saved_round $round
-  extract_corners 9_eco
+  extract_saved_corners 9_eco $out/9_eco_round_$round.odb
   report_timing_stage 9_eco_round_$round
   write_stage_summary 9_eco_round_$round $overflow
 }
@@ -334,14 +362,8 @@ if {[file exists $markers_file]} {
   set markers [llength [regexp -all -inline -line {^\s*violation type} [exec cat $markers_file]]]
 }
 puts "eco: overflow $overflow, router markers $markers, antenna nets $antennas"
-# The stage's database is the last round's as routed, before its extraction
-if {[info exists saved_round]} {
-  file copy -force $out/9_eco_round_$saved_round.odb $out/9_eco.odb.tmp
-  file rename -force $out/9_eco.odb.tmp $out/9_eco.odb
-  puts "saved $out/9_eco.odb (round $saved_round as routed)"
-} else {
-  save_stage 9_eco
-}
+# This session's database keeps the router's patches, since every extraction ran in a child process
+save_stage 9_eco
 
 # Report on the last extraction, which the rounds read too
 report_design_area
