@@ -1,5 +1,5 @@
-# Extract a saved database's wires as sign-off does, one SPEF for each corner, in a process of its own, so that the
-# stage that calls it keeps its database in memory as routed (extract_saved_corners in flow/eco.tcl)
+# Extract a saved database's wires as sign-off does, one SPEF for each corner, in a process of its own (flow/eco.tcl),
+# since extraction drops the router's patches from the database in memory
 
 source flow/common.tcl
 read_corners

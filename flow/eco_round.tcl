@@ -1,0 +1,338 @@
+# One round of the ECO stage, in a process of its own (flow/eco.tcl runs the rounds): open the routed database
+# that the round before left, repair on its extracted parasitics, route the changed nets and save the result
+
+source flow/common.tcl
+source flow/backend_settings.tcl
+source flow/backend_common.tcl
+set_thread_count $backend_threads
+set ::clock_tree_built 1
+set round $::env(ECO_ROUND)
+set input $::env(ECO_INPUT)
+set spef_stage $::env(ECO_SPEF)
+open_stage $input
+set_dont_use $backend_dont_use
+set_routing_layers -signal $route_layers -clock $route_layers
+# The final revision starts at 53% and overflowed Metal3 and Metal5 by 47 gcell edges with the base's
+# adjustments, so it keeps more of the horizontal layers' room
+if {$::env(FLOW_RUN) eq "pex_final"} {
+  set grt_layer_adjust {Metal2 0.5 Metal3 0.3 Metal4 0.05 Metal5 0.05}
+}
+foreach {layer adjustment} $grt_layer_adjust {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Register clock pins farther than this from their clock net's driver get a buffer of their own: in run r6a,
+# clk_host's leaf net clknet_4_9_0_clk_host reached u_core_request_catch 1,214 um from its sg13g2_buf_8, and
+# those pins saw 175 ps of slew at the typical corner (limit 150)
+set eco_clock_sink_reach 400.0
+# A register moves across an SRAM only where the paths that it launches keep this much more slack (ns) than its
+# D pin lacks, for the detour that they take on instead: run r6d's detour cost about 0.5 ns
+set eco_relocation_margin 0.5
+# Registers stay where placement put them. In run rel-base's round the one register moved, u_correlator.low_i[3][19],
+# drove 393 fF across the SRAM after routing and failed sign-off's electrical check, and setup ended at -0.571 ns
+# against run r6d's -0.323 ns without a move
+set eco_relocate_registers 0
+# The final revision's routed database gave the router about 30,000 shorts and spacing markers on Metal2 to Metal5
+# in the first pass after 1,032 and 1,458 nets had been taken up (runs fin-second and fin-third), and it did not
+# converge. There every net loses its wires and is routed again within its global-route guides.
+set eco_reroute_all [expr {$::env(FLOW_RUN) eq "pex_final"}]
+
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]]
+}
+
+# Tell whether a macro lies across the way between two points, so that a wire between them must go round it
+proc macro_between {x0 y0 x1 y1} {
+  if {![info exists ::macro_boxes]} {
+    set ::macro_boxes [lmap inst [[ord::get_db_block] getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+  }
+  foreach box $::macro_boxes {
+    if {[$box yMin] >= min($y0, $y1) && [$box yMax] <= max($y0, $y1) &&
+        [$box xMin] <= min($x0, $x1) && [$box xMax] >= max($x0, $x1)} {
+      return 1
+    }
+    if {[$box xMin] >= min($x0, $x1) && [$box xMax] <= max($x0, $x1) &&
+        [$box yMin] <= min($y0, $y1) && [$box yMax] >= max($y0, $y1)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Hang register clock pins that lie farther than reach from their clock net's driver, or behind an SRAM from it,
+# behind buffers of their own, in groups of nearby pins, so that they see a short wire's slew. In run r6d,
+# u_correlator.acc_i[1][7] and [8] sat 265 um from their leaf buffer but across an SRAM row, and saw 168 ps.
+# SRAM clock pins keep their measured buffers.
+proc buffer_far_clock_sinks {prefix buffer_name reach group_limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      set load [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] || [$load getType] ne "CORE" || [string match sg13g2_buf_* [$load getName]] ||
+          [string match *lgcp* [$load getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lassign [pin_location $iterm] x y
+      if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $reach ||
+          [macro_between $x $y $driver_x $driver_y]} {
+        lappend far $iterm
+      }
+    }
+    foreach group [expr {[llength $far] > 0 ? [split_pins_by_location $far $group_limit] : {}}] {
+      set name "${prefix}_[incr count]"
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [pin_location $iterm] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+      }
+      # The resizer's own command, so that it estimates the new nets itself; buffers made with
+      # odb directly left its parasitics inconsistent (EST-0104)
+      set pins [lmap iterm $group { get_pins [pin_name $iterm] }]
+      insert_buffer -buffer_cell $buffer_name -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+      set branch [[lindex $group 0] getNet]
+      $branch setSigType CLOCK
+      puts "$name: [llength $group] register clock pins of [$net getName], farther than $reach um from its driver"
+    }
+  }
+  return $count
+}
+
+# Move each failing endpoint register that sits across an SRAM from the cell driving its D pin to that cell, where
+# the paths that it launches have the slack to take the detour instead. In run r6d the three worst paths
+# (u_correlator.low_i and acc_i, -0.32 to -0.27 ns) each ended on a register placed in band M whose D logic sat
+# beyond an SRAM row, and the last net went round the SRAM: 1,404 um of wire for a 317 um span.
+proc relocate_separated_registers {margin} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    set d [$inst findITerm D]
+    set q [$inst findITerm Q]
+    if {$d eq "NULL" || $q eq "NULL" || [$d getNet] eq "NULL" || [$q getNet] eq "NULL"} {
+      continue
+    }
+    set d_slack [get_property [get_pins [pin_name $d]] slack_max]
+    if {$d_slack eq "" || $d_slack >= 0} {
+      continue
+    }
+    set q_slack [get_property [get_pins [pin_name $q]] slack_max]
+    if {$q_slack eq "" || $q_slack < -$d_slack + $margin} {
+      continue
+    }
+    set driver ""
+    foreach iterm [[$d getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [pin_location $d] x y
+    lassign [pin_location $driver] driver_x driver_y
+    if {![macro_between $x $y $driver_x $driver_y]} {
+      continue
+    }
+    $inst setLocation {*}[[$driver getInst] getLocation]
+    incr count
+    puts [format "moved %s next to %s: D slack %.3f ns, Q slack %.3f ns" [$inst getName] [[$driver getInst] getName] $d_slack $q_slack]
+  }
+  return $count
+}
+
+# Route the changed nets. On a trial of this stage the router refused the old wires of 67 untouched nets as
+# non-orthogonal (DRT-1010), though none of their stored segments is: those nets lose their wires and get a new
+# global route, and the router starts again.
+set eco_route_attempts 4
+proc route_changed_nets {markers_file} {
+  global drt_end_iteration eco_route_attempts
+  for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch { detailed_route -output_drc $markers_file -droute_end_iter $drt_end_iteration -verbose 1 } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set refused [lsort -unique [regexp -all -inline -line {non-orthogonal wire .* on net \S+} $log]]
+    set names [lsort -unique [lmap line $refused { lindex $line end }]]
+    if {[llength $names] == 0} {
+      error "detailed routing failed: $message"
+    }
+    puts "attempt $attempt: taking up the wires of [llength $names] refused nets"
+    global_route -start_incremental
+    foreach name $names {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
+  error "detailed routing still refused nets after $eco_route_attempts attempts"
+}
+
+# One round: repair on the extracted wires, legalize the new and resized cells, take up the touched nets' wires
+# and route them again, then repair the antennas that the new wires break. Returns the global route's overflow.
+proc eco_round {round setup_margin spef_stage} {
+  global out corners repair_slew_margin repair_cap_margin eco_hold_margin eco_clock_sink_reach cts_sink_buffer
+  global cts_cluster_size drt_threads backend_threads eco_antenna_rounds antenna_cell antenna_iterations
+  global antenna_ratio_margin eco_relocation_margin
+  set block [ord::get_db_block]
+
+  # Record every cell's master and place and every net's pins, to find what the repairs touch
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+
+  # Repair on the extracted wires, with new and changed nets estimated from their Steiner trees. The estimate
+  # sets the resizer's parasitics source; without it, every net that repair changed was timed by the Liberty's
+  # default wire load (EST-0027; about 12 um of wire for one load), and run r6a's single round read +0.050 ns
+  # on its own estimate and -0.466 ns extracted. The extracted parasitics are then read again over the
+  # estimates. Incremental global routing starts only after the repair: started before it, with global routing
+  # or placement as the source, repair's moves rerouted nets from guides restored from the routed database
+  # (GRT-0304) and stopped the stage (GRT-0228, an edge's usage wrapped to 65535, and GRT-0703).
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $out/${spef_stage}_$corner.spef
+  }
+  if {$::eco_relocate_registers} {
+    puts "round $round: [relocate_separated_registers $eco_relocation_margin] registers moved across an SRAM"
+  }
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  # After repair_design, whose legalizer insert_buffer needs: without it, insert_buffer stopped with a floating
+  # point exception in dpl::Opendp::pointOffMacro
+  set clock_buffers [buffer_far_clock_sinks eco_clock_sink_$round $cts_sink_buffer $eco_clock_sink_reach $cts_cluster_size]
+  puts "round $round: $clock_buffers buffers for far register clock pins"
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  # Setup repair strung 41 sg13g2_buf_1 rebuffer cells on one side path of u_lane[2] in the first trial of the
+  # rounds, and that path read -3.305 ns extracted; take such chains out before hold repair
+  remove_rebuffer_chains
+  # Repair slew and load again, since taking out a chain leaves its driver with the chain's whole load: in run
+  # r6d, _58460_ drove u_correlator.acc_i[1][7] with 3.126 ns of slew (limit 2.507) after the removal
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+  global_route -start_incremental
+
+  # Legalize only new and resized cells: every other cell stays where it is
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Take up the wires of every net with a new, resized or moved cell or with other pins than before (pin swaps and
+  # buffers), so that the router connects them again. A net whose pins were swapped kept wires that ended at the
+  # wrong pin, and detailed routing stopped on them (DRT-1010).
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && (![dict exists $pins_before [$net getName]] ||
+                              [dict get $pins_before [$net getName]] ne [net_pins $net])} {
+      dict set touched [$net getName] $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  if {$::eco_reroute_all} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "[dict size $touched] nets rerouted for [expr {[llength [$block getInsts]] - [dict size $before]}] new cells"
+  global_route -end_incremental -congestion_report_file $out/reports/9_eco_congestion_$round.rpt
+  set overflow [congestion_overflow $out/reports/9_eco_congestion_$round.rpt]
+
+  # Route the changed nets, then repair the antennas that their new wires break
+  set markers_file $out/reports/9_eco_drc.rpt
+  set_thread_count $drt_threads
+  route_changed_nets $markers_file
+  for {set pass 1} {$pass <= $eco_antenna_rounds && [check_antennas -report_file $out/reports/9_eco_antennas.rpt] > 0} {incr pass} {
+    repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    global_connect
+    route_changed_nets $markers_file
+  }
+  set_thread_count $backend_threads
+  return $overflow
+}
+
+
+# Time the input on its extracted parasitics: the routing stage's, or the round before's
+foreach corner $corners {
+  read_spef -corner $corner $out/${spef_stage}_$corner.spef
+}
+report_timing_stage $spef_stage
+write_stage_summary $spef_stage
+set setup [worst_slack -corner slow -max]
+set hold [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
+if {$round > 1 && $setup >= 0 && $hold >= 0} {
+  puts "eco: timing met after [expr {$round - 1}] rounds (setup $setup ns, hold $hold ns)"
+  set met [open $out/9_eco_round_$round.met w]
+  puts $met "setup $setup hold $hold"
+  close $met
+  exit
+}
+puts "eco: round $round starts at setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
+set overflow [eco_round $round $eco_setup_margin $spef_stage]
+set antennas [check_antennas -report_file $out/reports/9_eco_antennas.rpt]
+set markers 0
+if {[file exists $out/reports/9_eco_drc.rpt]} {
+  set markers [llength [regexp -all -inline -line {^\s*violation type} [exec cat $out/reports/9_eco_drc.rpt]]]
+}
+puts "eco: round $round: overflow $overflow, router markers $markers, antenna nets $antennas"
+set counts [open $out/reports/9_eco_round_$round.counts w]
+puts $counts "overflow $overflow\nmarkers $markers\nantennas $antennas"
+close $counts
+# Saved without extraction in this session, so the database keeps the router's patches
+save_stage 9_eco_round_$round
