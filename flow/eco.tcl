@@ -51,6 +51,7 @@ file mkdir $out/logs
 extract_saved 9_route 9_eco_before
 set last 9_route
 set last_spef 9_eco_before
+set last_drc $out/reports/9_route_drc.rpt
 set overflow ""
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   file delete $out/9_eco_round_$round.met $out/9_eco_round_$round.odb
@@ -64,12 +65,23 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {![file exists $out/9_eco_round_$round.odb]} {
     error "round $round saved no database (see $out/logs/9_eco_round_$round.log)"
   }
-  extract_saved 9_eco_round_$round 9_eco_round_$round
   set counts [open $out/reports/9_eco_round_$round.counts]
   set overflow [lindex [gets $counts] 1]
+  set round_markers [lindex [gets $counts] 1]
+  set round_antennas [lindex [gets $counts] 1]
   close $counts
+  # A round that leaves router markers or antenna nets is not taken, and the rounds end: the stage keeps the
+  # last clean database. In trial eco-xa the second round's router still had 20 Metal4 shorts and Metal5 spacing
+  # markers after 27 iterations (18 to 29 from the fourth on), where the first round had converged to none.
+  file rename -force $out/reports/9_eco_drc.rpt $out/reports/9_eco_round_${round}_drc.rpt
+  if {$round_markers > 0 || $round_antennas > 0} {
+    puts "eco: round $round left $round_markers router markers and $round_antennas antenna nets; the stage keeps $last"
+    break
+  }
+  extract_saved 9_eco_round_$round 9_eco_round_$round
   set last 9_eco_round_$round
   set last_spef 9_eco_round_$round
+  set last_drc $out/reports/9_eco_round_${round}_drc.rpt
 }
 
 # The stage's database and parasitics are the last round's
@@ -78,6 +90,7 @@ file rename -force $out/9_eco.odb.tmp $out/9_eco.odb
 foreach corner $corners {
   file copy -force $out/${last_spef}_$corner.spef $out/9_eco_$corner.spef
 }
+file copy -force $last_drc $out/reports/9_eco_drc.rpt
 puts "saved $out/9_eco.odb ($last)"
 
 # Report on the last extraction
@@ -88,10 +101,7 @@ foreach corner $corners {
   read_spef -corner $corner $out/9_eco_$corner.spef
 }
 set antennas [check_antennas -report_file $out/reports/9_eco_antennas.rpt]
-set markers 0
-if {[file exists $out/reports/9_eco_drc.rpt]} {
-  set markers [llength [regexp -all -inline -line {^\s*violation type} [exec cat $out/reports/9_eco_drc.rpt]]]
-}
+set markers [llength [regexp -all -inline -line {^\s*violation type} [exec cat $out/reports/9_eco_drc.rpt]]]
 puts "eco: overflow $overflow, router markers $markers, antenna nets $antennas"
 report_design_area
 report_timing_stage 9_eco

@@ -1,0 +1,83 @@
+ECO stage with extraction and rounds in processes of their own
+==============================================================
+
+Two trials of the ECO stage on run rel-base's routed database (``9_route.odb``
+of the base revision, equal to run r6a's: -0.707 ns extracted, 0 markers),
+each in a scratch folder with its own copy of the repository, called as
+``openroad flow/eco.tcl`` with ``FLOW_THREADS=7`` and ``ECO_ROUNDS=2``, side
+by side, at commit 9a5020d:
+
+- eco-xa: the stage as committed; its first extraction runs in a child
+  process on ``9_route.odb``, and each round's database is saved before a
+  child process extracts it, so the session's database keeps the router's
+  patches. Registers are not moved across SRAMs.
+- eco-xb: the same, with the register moves of commit a1ebb35 switched on
+  (``eco_relocate_registers 1``), as in run rel-base's round.
+
+What changed against run rel-base
+---------------------------------
+
+Run rel-base's round extracted in the session that then routed, and its
+router's first pass found about 23,400 markers, as many as a whole route. In
+both trials the first pass found 3,986 (eco-xa) and 4,583 (eco-xb): the
+in-session extraction had dropped every net's patches, and the router had
+redone them all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Round 1: repair
+     - Round 1: routing (markers after each iteration)
+     - End
+   * - eco-xa
+     - 102 failing endpoints; 227 setup buffers removed as chains; 31 slew
+       and 46 hold endpoints repaired; 3 buffers for far register clock
+       pins; 566 nets rerouted for 81 new cells
+     - 3,986, 364, 303, 0; antenna pass (24 nets): 1,180, 81, 47, 0
+     - round 1 saved with 0 markers and 0 antenna nets; extracted: setup
+       -0.362 ns on 22 endpoints (TNS -2.576 ns), hold +0.114 / +0.026 ns
+       (slow / fast). Round 2 stopped with a segmentation fault in the
+       router's pin access (``drt::FlexPA::genPatternsGC``) before its first
+       iteration, in the same session as round 1; trial eco-c3 had stopped
+       the same way
+   * - eco-xb
+     - ``u_correlator.low_i[3][19]`` moved next to ``wire37049`` (D slack
+       -0.335 ns, Q slack 3.076 ns); 121 setup buffers removed as chains;
+       545 nets rerouted for 74 new cells, as in rel-base
+     - 4,583, 412, 302, 17, then 15 to 23 up to the 26th iteration, and 5
+       Metal5 shorts in each of the 27th to 49th
+     - stopped at 5 Metal5 shorts of ``net37639`` to the VDD and VSS straps
+       (y = 1,032 to 1,114 um), the same as in run rel-base's round and
+       trial r6e
+
+Findings
+--------
+
+- Extraction in a child process ends the whole-block first pass, and the
+  round converges to no marker (eco-xa).
+- With the register move, the router again stopped at 5 Metal5 shorts,
+  where eco-xa, which differs only in the move, reached none. The move stays
+  off (commit 9a5020d). Why the move leads to shorts of a net that does not
+  touch the moved register was not examined.
+- Round 1 of eco-xa still leaves ``u_correlator.acc_i[1][7]`` and ``[8]``
+  with 2.55 to 2.60 ns of slew on their D pins (sign-off limit 2.507 ns),
+  behind drivers whose nets gained antenna diodes after the round's
+  ``repair_design``; a later round repairs them on extracted parasitics,
+  but the last round's antenna pass is not followed by a repair.
+
+Rounds in processes of their own
+--------------------------------
+
+Commit 7ab1701 runs each round in its own process (``flow/eco_round.tcl``)
+from the database that the round before saved, and extracts each saved
+database in another (``flow/extract.tcl``); ``flow/eco.tcl`` only drives the
+rounds and reports on the last one. Checks of the new driver:
+
+- ``ECO_ROUNDS=0`` on ``9_route.odb`` (2 threads, 206 s): the child
+  process's extraction gives the routing stage's figures (-0.707 ns, TNS
+  -6.909 ns, hold -0.004 ns at the fast corner).
+- Round 2 of eco-xa, run alone by ``flow/eco_round.tcl`` on eco-xa's round-1
+  database and extraction (7 threads): pin access, where the same round had
+  stopped in one session with round 1, ran to its end (7 minutes), and
+  routing started.
