@@ -32,10 +32,6 @@ set eco_relocation_margin 0.5
 # drove 393 fF across the SRAM after routing and failed sign-off's electrical check, and setup ended at -0.571 ns
 # against run r6d's -0.323 ns without a move
 set eco_relocate_registers 0
-# The final revision's routed database gave the router about 30,000 shorts and spacing markers on Metal2 to Metal5
-# in the first pass after 1,032 and 1,458 nets had been taken up (runs fin-second and fin-third), and it did not
-# converge. There every net loses its wires and is routed again within its global-route guides.
-set eco_reroute_all [expr {$::env(FLOW_RUN) eq "pex_final"}]
 
 proc net_pins {net} {
   set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
@@ -258,7 +254,10 @@ proc eco_round {round setup_margin spef_stage} {
 
   # Take up the wires of every net with a new, resized or moved cell or with other pins than before (pin swaps and
   # buffers), so that the router connects them again. A net whose pins were swapped kept wires that ended at the
-  # wrong pin, and detailed routing stopped on them (DRT-1010).
+  # wrong pin, and detailed routing stopped on them (DRT-1010). The final revision's rounds once took up every
+  # net, after about 30,000 markers in the router's first pass (runs fin-second and fin-third); the base's
+  # rounds saw about 23,400 there until extraction left the routing session, so those markers are taken to have
+  # had the same cause, which was not tried on the final revision.
   set touched [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial] && (![dict exists $pins_before [$net getName]] ||
@@ -274,13 +273,6 @@ proc eco_round {round setup_margin spef_stage} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  if {$::eco_reroute_all} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial]} {
         dict set touched [$net getName] $net
       }
     }
