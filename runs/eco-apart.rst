@@ -79,5 +79,16 @@ rounds and reports on the last one. Checks of the new driver:
   -6.909 ns, hold -0.004 ns at the fast corner).
 - Round 2 of eco-xa, run alone by ``flow/eco_round.tcl`` on eco-xa's round-1
   database and extraction (7 threads): pin access, where the same round had
-  stopped in one session with round 1, ran to its end (7 minutes), and
-  routing started.
+  stopped in one session with round 1, ran to its end (7 minutes). The round
+  had found 2 far register clock pins, removed 148 setup buffers as chains
+  and rerouted 191 nets for 25 new cells. Its router went 1,042, 113, 90,
+  then 18 to 29 up to the 27th iteration, and 3 markers (once 5) from the
+  28th to the 50th: Metal5 shorts of ``net48637`` to the VDD and VSS straps
+  at x = 1,538 to 1,541 um, y = 844 to 896 um, the same kind as
+  ``net37639``'s. Its antenna pass (2 nets) started again at 72 markers, and
+  the trial was stopped there, so its timing was not taken.
+- A stand-in for the round script, which saves the input again and reports
+  no marker in round 1 and 5 in round 2, with ``ECO_ROUNDS=3``: the driver
+  extracted round 1, refused round 2 (``round 2 left 5 router markers``),
+  ended the rounds, and kept round 1's database, extraction and marker
+  report (commit 6aeeec8).

@@ -111,15 +111,22 @@ Open:
   the correlator's logic on both sides of the SRAM rows, and no region guides it yet. The ECO stage's Steiner
   estimates do not see those detours; OpenROAD's incremental global routing from a routed database failed as the
   estimate (runs/eco-trials.rst).
-- Routing after the ECO round: the base's rel-base round and trial r6e each left Metal5 shorts of `net37639` to the
-  bank macro grid's straps over `u_bank[3].u_ram[0]` (5 routing the touched nets, 10 routing every net, 15 after the
-  antenna passes). The net runs from `wire37647` (1,256, 1,132 um) to `wire50538`, a buffer that the round added east
-  of the SRAM column (1,653, 1,017 um); the shorts lie west of both, and their cause is not found. r6d's round,
-  before the second `repair_design` and the register moves were added, left no marker.
-- The ECO stage saved its database after extraction, which drops the router's patches: the whole sign-off run
-  of rel-base counted 19,258 Min_Area markers, 30 open nets at the round's new hold buffers, and LVS
-  failing on them and on net37639's shorts. Commit a9d95bf saves each round before its extraction; it has not run
-  on a routed database.
+- Routing after the ECO round: run rel-base's round left 15 Metal5 shorts of `net37639` to the bank macro grid's
+  straps over `u_bank[3].u_ram[0]`, and trial r6e 5. Trials eco-xa and eco-xb on rel-base's routed database
+  (runs/eco-apart.rst) differ only in the move of one register across an SRAM: without it the round converged to
+  no marker, with it the router stopped at the same 5 shorts. Registers are no longer moved (commit 9a5020d); why
+  the move leads to shorts of a net that does not touch the moved register is not found.
+- The ECO stage extracted in the session that then routed and saved: extraction drops the router's patches, so the
+  router redid every net in its first pass (about 23,400 markers) and the whole sign-off run of rel-base counted
+  19,258 Min_Area markers. Each round now runs in a process of its own, and each saved database is extracted in
+  another (commits 9a5020d and 7ab1701); trial eco-xa's first pass then found 3,986 markers. A second round in
+  the same session as the first had stopped with a segmentation fault in the router's pin access (eco-xa, and
+  trial eco-c3 before it); in a process of its own it ran past that point.
+- The ECO stage's second round: in trial eco-xa it reached 3 markers but not none after 48 iterations, so the stage
+  now keeps the last round that left no marker and no antenna net (commit 6aeeec8).
+- The final revision's ECO rounds took up every net after about 30,000 first-pass markers; they now take up only
+  the changed nets, as the base's do (commit 4a1df23), on the reasoning that those markers had the base's cause.
+  This has not been tried on the final revision.
 - The ECO stage's chain removal takes out nearly every buffer that setup repair inserts (121 of 131 in rel-base,
   117 of 117 in r6f), because it removes any rebuffer cell that a buffer drives through a net of one load, not only
   chains of them; setup repair is then in effect sizing only.
