@@ -92,3 +92,27 @@ rounds and reports on the last one. Checks of the new driver:
   extracted round 1, refused round 2 (``round 2 left 5 router markers``),
   ended the rounds, and kept round 1's database, extraction and marker
   report (commit 6aeeec8).
+
+Where the Metal5 shorts come from
+---------------------------------
+
+Read from the routed databases of runs rel-base (the same as run r6a's) and
+rel-base-2, which hold these nets alike, and from the ECO rounds' marker
+reports. Run rel-base-2's round (see its record) stopped at 16 such shorts:
+5 of ``net37639``, at the coordinates of run rel-base's, and 11 of
+``net38221``.
+
+- ``net37639`` runs in ``9_route.odb`` from ``wire37647`` (``sg13g2_buf_2``
+  at 1,255.7, 1,130.2 um) to ``wire37646`` (1,237.4, 1,130.2 um), 18 um
+  apart in the channel just north of ``u_bank[3].u_ram[0]`` (868.8, 903.4 to
+  1,554.3, 1,123.2 um). In run rel-base's round the net ended instead at a
+  buffer that the round added east of that SRAM (1,652.6, 1,016.8 um).
+- ``net38221`` runs from ``wire38229`` (428.6, 895.9 um) to ``wire38228``
+  (524.6, 895.9 um), in the channel just south of ``u_bank[2].u_ram[0]``
+  (20.2, 903.4 to 705.6, 1,123.2 um).
+- Every short of these nets and of ``net48637`` (eco-xa's second round) is
+  a 0.2 by 2.2 um Metal5 overlap with a VDD or VSS strap of the macro grid,
+  whose horizontal Metal5 straps lie every 20 um over the SRAMs: the router
+  crossed an SRAM from north to south with vertical Metal5 jogs. Why the
+  new routes of these nets enter the SRAM's area at all (their guides were
+  not read) is not found.
