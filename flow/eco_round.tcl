@@ -187,6 +187,18 @@ proc route_changed_nets {markers_file} {
   error "detailed routing still refused nets after $eco_route_attempts attempts"
 }
 
+# Nets of two or more pins that have no wire
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 # One round: repair on the extracted wires, legalize the new and resized cells, take up the touched nets' wires
 # and route them again, then repair the antennas that the new wires break. Returns the global route's overflow.
 proc eco_round {round setup_margin spef_stage} {
@@ -282,6 +294,18 @@ proc eco_round {round setup_margin spef_stage} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  # Incremental global routing routes only the nets that change after it starts, and it starts after the repair,
+  # so the nets that the repair made were never given guides and the router left them unrouted without a marker:
+  # run rel-base's whole sign-off run found 30 open nets, and trial eco-xa's first round left 36 new nets without
+  # a wire (net51054 from wire51062 to u_correlator.high_i[0][18]_reg/D among them). Taking one pin off each
+  # touched net and putting it back marks the net for the incremental route.
+  dict for {name net} $touched {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
   puts "[dict size $touched] nets rerouted for [expr {[llength [$block getInsts]] - [dict size $before]}] new cells"
   global_route -end_incremental -congestion_report_file $out/reports/9_eco_congestion_$round.rpt
   set overflow [congestion_overflow $out/reports/9_eco_congestion_$round.rpt]
@@ -296,6 +320,10 @@ proc eco_round {round setup_margin spef_stage} {
     route_changed_nets $markers_file
   }
   set_thread_count $backend_threads
+  set unrouted [unrouted_nets]
+  if {[llength $unrouted] > 0} {
+    error "round $round left [llength $unrouted] nets of two or more pins without a wire: [lrange $unrouted 0 9]"
+  }
   return $overflow
 }
 
