@@ -116,3 +116,39 @@ reports. Run rel-base-2's round (see its record) stopped at 16 such shorts:
   crossed an SRAM from north to south with vertical Metal5 jogs. Why the
   new routes of these nets enter the SRAM's area at all (their guides were
   not read) is not found.
+
+Sign-off run on eco-xa's first round (signoff-xa, stopped)
+-----------------------------------------------------------
+
+eco-xa's round-1 database was taken through the finishing stage and GDS in
+its scratch folder (``flow/finish.tcl``, ``flow/gds.py``, with the base's
+synthesized netlist, byte-identical), and ``signoff run
+signoff/pex_base.toml -j 6`` was started on it with an ``--out`` of its
+own. It was stopped after these checks, to free the cores:
+
+- PASS: design, size, bench, placement, structure, antenna, coverage,
+  crossings, grid, equiv, macros, corners.
+- ERROR: rebuilt (no views were built in that folder).
+- OPEN: slack, setup -0.36172 ns in func at the slow corner on 22 of
+  15,119 endpoints (TNS -2.575 ns), the flow's -0.362 ns; electrical, 8
+  slew pins, worst ``u_correlator.acc_i[1][8]_reg/D`` at 2.6 ns (at most
+  2.507).
+- FAIL: parasitics, 36 of 68,256 nets with no or partial parasitics
+  (``net51291``, ``net51559``, ``net51201`` and others).
+
+Those 36 nets have no wire and no guide in the round's database: every one
+was made by the round's repair (``rebuffer*``, ``wire*`` and hold buffers'
+nets; ``net51054`` runs from ``wire51062`` to
+``u_correlator.high_i[0][18]_reg/D``, 132 um apart). Incremental global
+routing routes only the nets that change after it starts, and the stage
+starts it after the repair, so those nets got no guide, and the router
+neither routed them nor counted them as markers. The 30 open nets of run
+rel-base's whole sign-off run are taken to have the same cause. The stage
+has started the incremental route after the repair since commit 907dcda, so
+every ECO figure from then to commit fd57bd2 (r6d's -0.323 ns, rel-base's
+-0.571 ns, eco-xa's -0.362 ns) was timed with such nets unrouted; run r6a's
+round came before it, and its whole sign-off run (signoff-r6a) passed the
+parasitics check. Commit fd57bd2 takes one pin
+off each touched net and puts it back after the incremental route starts,
+which marks the net for it, and stops a round that leaves an unrouted net
+of two or more pins.
