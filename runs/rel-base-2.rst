@@ -20,7 +20,8 @@ at the lowest priority from 04:52).
 Stages
 ------
 
-Synthesis gave the same netlist as before, byte for byte (52,515 cells).
+Synthesis gave the same netlist as before, byte for byte (52,515 cells,
+sha256 c378b9930c14...).
 Every stage up to the clock tree gave run rel-base's figures. Global routing
 differs from run rel-base's (-0.969 ns against -0.961 ns after repair):
 commit 0fde753 has its incremental routes keep a congested result
@@ -83,5 +84,17 @@ Its router went 4,325, 411, 294, 52, then 48 to 73 up to the 27th
 iteration and 16 from the 28th on: Metal5 shorts of ``net37639`` (5) and
 ``net38221`` (11) to the macro grid's straps over ``u_bank[3].u_ram[0]`` and
 ``u_bank[2].u_ram[0]`` (see the run record of trials eco-xa and eco-xb).
-The antenna pass began again at 1,205 markers and was at 32 after its
-first dozen iterations.
+The router stopped after 50 iterations at those 16. The antenna pass then
+began again at 1,205 markers and stayed at 32 from its 28th iteration (62
+to 72 before). The run was stopped in that pass's 46th iteration, for time:
+on a loaded machine each iteration took about two minutes, and the stage
+would have refused the round for its markers (commit 6aeeec8) and kept the
+routed database. No sign-off run was made on this run. Its round ran the
+code before commit fd57bd2, which in trial eco-xa left the repair's new nets
+without a wire (see the run record of trials eco-xa and eco-xb); the round
+was not saved, so this was not checked here.
+
+Stage times, in seconds, from make's log: synthesis 95, floorplan 5, scan 2,
+power grid 8, global placement 1,769, detailed placement 631, clock tree
+1,543, global route 1,991, detailed route 3,303, on a machine that ran the
+trials beside it (load about 21 on 15 cores at the end).
