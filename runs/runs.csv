@@ -44,3 +44,7 @@ rel-final,33e9363+0fde753,global route,-2.250,-130.236,0.073,86,,1247928,final; 
 rel-base-eco2,10112e3,ECO stage to GDS,-0.571,-2.262,0.026,0,15,,every net rerouted (23520 markers after the first iteration as before); 15 Metal5 shorts of net37639; not adopted
 signoff-rel-base,10112e3,sign-off (partial),-0.5712,-2.26,0.017853,,,,slack clocks electrical antenna only; SIGNOFF FAIL: electrical 10 slew pins and low_i[3][19]/Q 393 fF; clock slew 182.2 ps on 5 pins; port skew 0.521 ns
 signoff-rel-base-whole,10112e3,sign-off (whole),-0.5712,-2.26,0.017853,,66417,,SIGNOFF FAIL: 21 passed; routing drc lvs parasitics electrical rebuilt failed; drc count is KLayout minimum-area and width/space markers
+eco-xa,9a5020d,ECO stage (trial),-0.362,-2.576,0.026,0,0,1155056,rel-base's routed database; extraction in a child process; first pass 3986 markers then 0; round 2 in the same session stopped by a router segmentation fault; round 2 alone stayed at 3 Metal5 shorts of net48637; 36 new nets left without a wire
+eco-xb,9a5020d,ECO stage (trial),,,,,5,,as eco-xa with one register moved across an SRAM; first pass 4583; 5 Metal5 shorts of net37639 from the 27th to the 49th iteration; stopped
+signoff-xa,9a5020d,sign-off (partial),-0.36172,-2.575,,,,,eco-xa's round 1; stopped after 16 checks; parasitics FAIL (36 nets without parasitics); electrical 8 slew pins (2.6 ns); slack open; rebuilt ERROR (no views built)
+rel-base-2,4a1df23,detailed route,-0.641,-9.315,-0.005,0,0,1153469,make signoff-level FLOW_THREADS=14 ECO_ROUNDS=1; global route -0.969 ns (allow_congestion changes the routes); ECO round stopped at 16 then 32 Metal5 shorts (net37639 and net38221); stopped for time without a sign-off run

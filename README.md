@@ -31,16 +31,16 @@ split between the banks and the lanes whose results it takes. No unit is guided 
 
 Release 1.0 has not been made. Neither revision is signed off, and `signoff run --release` was not run.
 
-- Base revision: every routed database of earlier runs was lost with the machine that held them, so the base was
-  rebuilt from a clean checkout by `make RUN=pex_base signoff-level` (run rel-base, commits 33e9363 and 10112e3,
-  `FLOW_THREADS=14`, `ECO_ROUNDS=1`). Every stage up to detailed routing repeated run r6a's figures exactly (-0.707
-  ns extracted after detailed routing, 0 markers). Its ECO round reached setup -0.571 ns on 18 endpoints (TNS -2.26
-  ns) and hold +0.026 ns on the flow's extraction, but left 15 Metal5 shorts of one net, `net37639`, to the bank
-  macro grid's straps over `u_bank[3].u_ram[0]`, so the database is not clean. Its whole sign-off run gave SIGNOFF FAIL with
-  21 checks passed; it failed on routing (19,258 Min_Area markers, 30 open nets), DRC (the same
-  minimum areas), LVS, parasitics, electrical and the rebuilt views, with slack and clocks open (runs/rel-base.rst). The last
-  whole sign-off run of the base remains signoff-r6a (commit d4c868d), and the best routed setup figure r6d's -0.323
-  ns (partial sign-off signoff-r6d). The committed views are r6a's.
+- Base revision: rebuilt twice by `make RUN=pex_base signoff-level` with `FLOW_THREADS=14`. Run rel-base (commits
+  33e9363 and 10112e3) repeated run r6a's figures exactly up to detailed routing; its ECO round reached -0.571 ns
+  but left 15 Metal5 shorts, and its whole sign-off run gave SIGNOFF FAIL with 21 checks passed (runs/rel-base.rst).
+  Run rel-base-2 (commits 9a5020d to 4a1df23, the ECO stage in processes of its own) reached detailed routing at
+  -0.641 ns with 0 markers; its ECO round stopped at 16, then 32, Metal5 shorts over two bank SRAMs, and it was
+  stopped for time without a sign-off run (runs/rel-base-2.rst). Sign-off of trial eco-xa's round showed that the
+  ECO stage left the nets that its repair made unrouted (36 nets without parasitics), and so every ECO figure since
+  commit 907dcda, r6d's -0.323 ns among them, was timed without those wires; commit fd57bd2 routes them
+  (runs/eco-apart.rst). The last whole sign-off run of the base remains signoff-r6a (commit d4c868d, -0.466 ns).
+  The committed views are r6a's.
 - Final revision: routed (run fin-second) and taken through one whole sign-off run (commit 98a50a8): SIGNOFF FAIL
   with 23 checks passed. Its pins and outline are proved equal to the base's (`[frozen]`), DRC, LVS and IR pass. Its
   ECO stage did not converge in two attempts (fin-second, fin-third); a third, which routes every net again, was
@@ -49,9 +49,9 @@ Release 1.0 has not been made. Neither revision is signed off, and `signoff run 
   86 edges of overflow and -2.250 ns (run rel-final), where the earlier netlist had none; `make signoff` would route
   it despite the gate and has not been run on it. Its mutants check passes, with 26 of 30 caught
   (runs/signoff-mut.rst).
-- One `make signoff` from a clean checkout for both levels has not been completed: rel-base took about four
-  hours from checkout to the ECO stage's end on 14 threads beside other jobs, and a whole sign-off run adds about an
-  hour.
+- One `make signoff` from a clean checkout for both levels has not been completed: rel-base-2 took about three
+  hours from synthesis to the end of detailed routing on 14 threads beside other jobs, the ECO stage's round takes
+  up to an hour, and a whole sign-off run adds about an hour and a half.
 
 ## Targets and results
 
@@ -60,7 +60,7 @@ Figures are from the slow corner (1.08 V, 125 C) with 5% OCV unless a row says o
 | Target | Requirement | Base revision (pex_base) | Final revision (pex_final) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; slack and clocks open; antenna, DRC and electrical failed only on stale pending rows, removed since; the die-area goal fails on a locked range that misstates the outline (pending) (run signoff-r6a, commit d4c868d) | SIGNOFF FAIL: 23 checks passed; slack open; clocks, antenna, electrical, mutants, rtl and goals fail (run fin-second, commit 98a50a8) |
-| Setup, clk_core | >= 0 | -0.466 ns, 40 of 15,119 endpoints (signoff-r6a); -0.323 ns, 22 endpoints (run r6d, partial sign-off signoff-r6d, commit 3db9069); -0.571 ns, 18 endpoints, with 15 router markers left (run rel-base, partial sign-off, commit 10112e3, not adopted) | -1.294 ns, without the ECO stage (fin-second) |
+| Setup, clk_core | >= 0 | -0.466 ns, 40 of 15,119 endpoints (signoff-r6a); later ECO figures were timed with the repair's new nets unrouted: -0.323 ns (r6d, signoff-r6d), -0.571 ns (rel-base), -0.362 ns on 22 endpoints (trial eco-xa, partial sign-off signoff-xa); -0.641 ns after detailed routing, before the ECO stage (rel-base-2) | -1.294 ns, without the ECO stage (fin-second) |
 | Hold, both corners, both modes | >= 0 | met (signoff-r6a, signoff-r6d) | -0.282 ns shift slow, -0.127 ns fast, without the ECO stage (fin-second) |
 | Clock-pin slew, typical corner | 150 ps | 175.4 ps on 4 of 7,305 pins (signoff-r6a); 168.3 ps on 2 (signoff-r6d); 182.2 ps on 5 (rel-base) | 573.8 ps on 54 of 8,049 pins (fin-second) |
 | Static IR drop | 3% per rail | 0.08% on VDD, 0.06% on VSS, fed at the crossings of an assumed chip TopMetal2 grid (signoff-r6a) | pass, same feed (fin-second) |
@@ -104,13 +104,14 @@ Closed:
 
 Open:
 
-- Setup of the base revision: -0.466 ns in the last whole sign-off run, -0.323 ns after an ECO round (r6d), -0.571
-  ns on 18 endpoints after run rel-base's round, whose worst endpoint is now `u_correlator.acc_i[3][27]` (the
-  register that the round moved across an SRAM, `low_i[3][19]`, no longer fails). The worst paths end on nets that
-  detour round an SRAM row (1,404 um routed for a 317 um span) and meet up to 0.48 ns of clock skew; placement keeps
-  the correlator's logic on both sides of the SRAM rows, and no region guides it yet. The ECO stage's Steiner
-  estimates do not see those detours; OpenROAD's incremental global routing from a routed database failed as the
-  estimate (runs/eco-trials.rst).
+- Setup of the base revision: -0.466 ns in the last whole sign-off run (signoff-r6a). The ECO figures since
+  commit 907dcda (r6d's -0.323 ns, rel-base's -0.571 ns, eco-xa's -0.362 ns) were timed with the nets that the
+  round's repair made left unrouted (36 in eco-xa), so they are optimistic by an amount not measured; commit
+  fd57bd2 routes those nets, and trial eco-xc runs it on rel-base-2's routed database (-0.641 ns). The worst paths
+  end on nets that detour round an SRAM row (1,404 um routed for a 317 um span in r6d), or start at registers whose
+  clock the ECO stage buffered (eco-xa's worst, `u_correlator.high_i[3][0]` to `acc_i[3][27]`, launches 0.44 ns
+  after it captures); placement keeps the correlator's logic on both sides of the SRAM rows, and no region guides
+  it yet.
 - Routing after the ECO round: run rel-base's round left 15 Metal5 shorts of `net37639` to the bank macro grid's
   straps over `u_bank[3].u_ram[0]`, and trial r6e 5. Trials eco-xa and eco-xb on rel-base's routed database
   (runs/eco-apart.rst) differ only in the move of one register across an SRAM: without it the round converged to
@@ -162,8 +163,9 @@ placed database, and the floorplan check with its self-test on the legalized pla
 floorplan check, with about 15 threads at once. `.ci/run` installs the packages it needs and calls it.
 
 `make signoff` rebuilds both revisions from the checkout to GDS, the ECO stage included (about four hours for
-the base with `FLOW_THREADS=14` and one ECO round in run rel-base; the stage's default is three rounds, about an
-hour each), builds their views, runs `signoff run signoff/LEVEL.toml` on each (about 80 minutes, most of it
+the base with `FLOW_THREADS=14` and one ECO round in run rel-base; the stage's default is three rounds, up to an
+hour each; each round runs in an OpenROAD process of its own and each routed database is extracted in another,
+and a round that leaves router markers or antenna nets is not taken), builds their views, runs `signoff run signoff/LEVEL.toml` on each (about 80 minutes, most of it
 DRC) and then every own script with its self-test. Only SIGNOFF PASS from that command, with every own script
 passing, signs a revision off. `make RUN=pex_final ...` selects the final revision for any flow target; its
 floorplan takes the base's pins from `build/flow/pex_base/2_floorplan.odb`, which it builds first.
