@@ -115,8 +115,11 @@ Open:
 - Routing after the ECO round: run rel-base's round left 15 Metal5 shorts of `net37639` to the bank macro grid's
   straps over `u_bank[3].u_ram[0]`, and trial r6e 5. Trials eco-xa and eco-xb on rel-base's routed database
   (runs/eco-apart.rst) differ only in the move of one register across an SRAM: without it the round converged to
-  no marker, with it the router stopped at the same 5 shorts. Registers are no longer moved (commit 9a5020d); why
-  the move leads to shorts of a net that does not touch the moved register is not found.
+  no marker, with it the router stopped at the same 5 shorts, and registers are no longer moved (commit 9a5020d).
+  But run rel-base-2's round, with no move, stopped at the same 5 shorts of `net37639` and 11 of `net38221`, so the
+  move is not their cause. Both nets join two buffers in the channel at an SRAM's edge, and the round's new routes
+  cross the SRAM as vertical Metal5 jogs over the macro grid's horizontal straps; why those routes enter the SRAM's
+  area is not found.
 - The ECO stage extracted in the session that then routed and saved: extraction drops the router's patches, so the
   router redid every net in its first pass (about 23,400 markers) and the whole sign-off run of rel-base counted
   19,258 Min_Area markers. Each round now runs in a process of its own, and each saved database is extracted in
