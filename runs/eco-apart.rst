@@ -58,8 +58,9 @@ Findings
   round converges to no marker (eco-xa).
 - With the register move, the router again stopped at 5 Metal5 shorts,
   where eco-xa, which differs only in the move, reached none. The move stays
-  off (commit 9a5020d). Why the move leads to shorts of a net that does not
-  touch the moved register was not examined.
+  off (commit 9a5020d). Run rel-base-2's round, without a move, later
+  stopped at the same 5 shorts and 11 of another net (see below), so the
+  move is not their cause.
 - Round 1 of eco-xa still leaves ``u_correlator.acc_i[1][7]`` and ``[8]``
   with 2.55 to 2.60 ns of slew on their D pins (sign-off limit 2.507 ns),
   behind drivers whose nets gained antenna diodes after the round's
