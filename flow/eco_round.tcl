@@ -294,17 +294,34 @@ proc eco_round {round setup_margin spef_stage} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  # Incremental global routing routes only the nets that change after it starts, and it starts after the repair,
-  # so the nets that the repair made were never given guides and the router left them unrouted without a marker:
+  # Incremental global routing routes only the nets that change after it starts, and it starts after the repair.
+  # The nets that the repair made were never given guides, and the router left them unrouted without a marker:
   # run rel-base's whole sign-off run found 30 open nets, and trial eco-xa's first round left 36 new nets without
-  # a wire (net51054 from wire51062 to u_correlator.high_i[0][18]_reg/D among them). Taking one pin off each
-  # touched net and putting it back marks the net for the incremental route.
+  # a wire (net51054 from wire51062 to u_correlator.high_i[0][18]_reg/D among them). Nets whose pins the repair
+  # changed are taken to keep the guides of their old pins, which may explain the Metal5 shorts that the rounds
+  # left over SRAMs (not checked). Taking a pin off a new net and putting it back gave it no guide; a net made
+  # again after the incremental route starts got one (net51054: 8 guides). So every touched net is made again
+  # here, with its name, signal type and pins.
   dict for {name net} $touched {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    set type [$net getSigType]
+    foreach iterm $iterms {
       $iterm disconnect
+    }
+    foreach bterm $bterms {
+      $bterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    foreach iterm $iterms {
       $iterm connect $net
     }
+    foreach bterm $bterms {
+      $bterm connect $net
+    }
+    dict set touched $name $net
   }
   puts "[dict size $touched] nets rerouted for [expr {[llength [$block getInsts]] - [dict size $before]}] new cells"
   global_route -end_incremental -congestion_report_file $out/reports/9_eco_congestion_$round.rpt
