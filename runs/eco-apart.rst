@@ -146,10 +146,22 @@ starts it after the repair, so those nets got no guide, and the router
 neither routed them nor counted them as markers. The 30 open nets of run
 rel-base's whole sign-off run are taken to have the same cause. The stage
 has started the incremental route after the repair since commit 907dcda, so
-every ECO figure from then to commit fd57bd2 (r6d's -0.323 ns, rel-base's
--0.571 ns, eco-xa's -0.362 ns) was timed with such nets unrouted; run r6a's
-round came before it, and its whole sign-off run (signoff-r6a) passed the
-parasitics check. Commit fd57bd2 takes one pin
-off each touched net and puts it back after the incremental route starts,
-which marks the net for it, and stops a round that leaves an unrouted net
-of two or more pins.
+every ECO figure from then on (r6d's -0.323 ns, rel-base's -0.571 ns,
+eco-xa's -0.362 ns) was timed with such nets unrouted; run r6a's round came
+before it, and its whole sign-off run (signoff-r6a) passed the parasitics
+check.
+
+Trial eco-xc (commit fd57bd2, on run rel-base-2's ``9_route.odb``, 6
+threads) took one pin off each touched net and put it back after the
+incremental route had started. Its router read 598,676 guides and found
+4,325 markers in its first pass, the same as run rel-base-2's round without
+the change, so the change gave no net a guide; the trial was stopped. A
+test script on eco-xa's round-1 database then showed that
+``global_route -start_incremental``, a pin taken off and put back, and
+``global_route -end_incremental`` leave ``net51054`` and ``net51291``
+without a guide, while destroying each net and making it again with the
+same name and pins after the start gives them 8 and 6. Commit d9c57fe makes
+every touched net again that way. The nets whose pins the repair changed
+before the incremental route started are taken to have kept the guides of
+their old pins; whether that caused the Metal5 shorts over the SRAMs was
+not checked.

@@ -90,7 +90,7 @@ to 72 before). The run was stopped in that pass's 46th iteration, for time:
 on a loaded machine each iteration took about two minutes, and the stage
 would have refused the round for its markers (commit 6aeeec8) and kept the
 routed database. No sign-off run was made on this run. Its round ran the
-code before commit fd57bd2, which in trial eco-xa left the repair's new nets
+code before commits fd57bd2 and d9c57fe; that code in trial eco-xa left the repair's new nets
 without a wire (see the run record of trials eco-xa and eco-xb); the round
 was not saved, so this was not checked here.
 

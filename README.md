@@ -38,7 +38,7 @@ Release 1.0 has not been made. Neither revision is signed off, and `signoff run 
   -0.641 ns with 0 markers; its ECO round stopped at 16, then 32, Metal5 shorts over two bank SRAMs, and it was
   stopped for time without a sign-off run (runs/rel-base-2.rst). Sign-off of trial eco-xa's round showed that the
   ECO stage left the nets that its repair made unrouted (36 nets without parasitics), and so every ECO figure since
-  commit 907dcda, r6d's -0.323 ns among them, was timed without those wires; commit fd57bd2 routes them
+  commit 907dcda, r6d's -0.323 ns among them, was timed without those wires; commit d9c57fe makes each touched net again so that it gets guides
   (runs/eco-apart.rst). The last whole sign-off run of the base remains signoff-r6a (commit d4c868d, -0.466 ns).
   The committed views are r6a's.
 - Final revision: routed (run fin-second) and taken through one whole sign-off run (commit 98a50a8): SIGNOFF FAIL
@@ -107,7 +107,8 @@ Open:
 - Setup of the base revision: -0.466 ns in the last whole sign-off run (signoff-r6a). The ECO figures since
   commit 907dcda (r6d's -0.323 ns, rel-base's -0.571 ns, eco-xa's -0.362 ns) were timed with the nets that the
   round's repair made left unrouted (36 in eco-xa), so they are optimistic by an amount not measured; commit
-  fd57bd2 routes those nets, and trial eco-xc runs it on rel-base-2's routed database (-0.641 ns). The worst paths
+  d9c57fe makes each touched net again so that the incremental route gives it guides (commit fd57bd2's first attempt
+  gave none), and trial eco-xd runs it on rel-base-2's routed database (-0.641 ns). The worst paths
   end on nets that detour round an SRAM row (1,404 um routed for a 317 um span in r6d), or start at registers whose
   clock the ECO stage buffered (eco-xa's worst, `u_correlator.high_i[3][0]` to `acc_i[3][27]`, launches 0.44 ns
   after it captures); placement keeps the correlator's logic on both sides of the SRAM rows, and no region guides
