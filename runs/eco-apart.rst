@@ -165,3 +165,11 @@ every touched net again that way. The nets whose pins the repair changed
 before the incremental route started are taken to have kept the guides of
 their old pins; whether that caused the Metal5 shorts over the SRAMs was
 not checked.
+
+Trial eco-xd (commit d9c57fe, on run rel-base-2's ``9_route.odb``, 14
+threads, ``ECO_ROUNDS=1``) made the round's 535 touched nets again. Its
+repair matched run rel-base-2's round (3 far register clock pins, 111 setup
+buffers removed as chains, 68 new cells). The incremental global route,
+which had taken about a minute in the rounds before, was still rerouting
+those nets in FastRoute's maze routing (``mazeRouteMSMD`` under
+``updateDirtyRoutes``) after 13 minutes, on one thread.
