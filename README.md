@@ -144,9 +144,9 @@ Open:
   utilization of 63.52% (at most 62%).
 - The flow's own session times the reset pins through the test-mode bypass against the functional 8 ns bound (see
   runs/route-r6a.rst).
-- `make ci` took 35.6 minutes in CI at the last landing, against the 20 aimed at; global placement without its
-  timing-driven passes brought a rehearsal on a clean clone with an empty HOME from 37.7 to 23.3 minutes, on a
-  machine shared with two flow runs.
+- `make ci` took 21.9 minutes in CI at the last landing (1,315 s), against the 20 aimed at; a rehearsal of
+  `.ci/run` on a clean clone with an empty HOME at commit fd57bd2 took 27.6 minutes, beside an ECO trial and a flow
+  run on the same machine.
 
 Every miss of the base revision stands in `signoff/pending` with its figure and cause. Under the project's own key
 `clock_check` stands the clock check's skew target.
