@@ -182,7 +182,7 @@ proc route_changed_nets {markers_file} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
   }
   error "detailed routing still refused nets after $eco_route_attempts attempts"
 }
@@ -324,7 +324,10 @@ proc eco_round {round setup_margin spef_stage} {
     dict set touched $name $net
   }
   puts "[dict size $touched] nets rerouted for [expr {[llength [$block getInsts]] - [dict size $before]}] new cells"
-  global_route -end_incremental -congestion_report_file $out/reports/9_eco_congestion_$round.rpt
+  # With every touched net made again, the incremental route stopped with GRT-0232 after 19 minutes of maze
+  # routing in trial eco-xd, since the routed nets around them fill the layers; it keeps the congested result
+  # instead and reports its overflow, which the router then meets
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/9_eco_congestion_$round.rpt
   set overflow [congestion_overflow $out/reports/9_eco_congestion_$round.rpt]
 
   # Route the changed nets, then repair the antennas that their new wires break
