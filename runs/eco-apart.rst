@@ -172,4 +172,10 @@ repair matched run rel-base-2's round (3 far register clock pins, 111 setup
 buffers removed as chains, 68 new cells). The incremental global route,
 which had taken about a minute in the rounds before, was still rerouting
 those nets in FastRoute's maze routing (``mazeRouteMSMD`` under
-``updateDirtyRoutes``) after 13 minutes, on one thread.
+``updateDirtyRoutes``) after 13 minutes, on one thread, and it stopped the
+round with GRT-0232 (congestion too high) after 19 minutes; the stage
+failed, as a round that fails should. Commit 44c6e49 has the rounds'
+incremental routes keep a congested result (``-allow_congestion``), as the
+global routing stage's do, and leaves the overflow to the router. Trial
+eco-xe runs it the same way; it had not ended when this record was
+written.

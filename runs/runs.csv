@@ -48,3 +48,5 @@ eco-xa,9a5020d,ECO stage (trial),-0.362,-2.576,0.026,0,0,1155056,rel-base's rout
 eco-xb,9a5020d,ECO stage (trial),,,,,5,,as eco-xa with one register moved across an SRAM; first pass 4583; 5 Metal5 shorts of net37639 from the 27th to the 49th iteration; stopped
 signoff-xa,9a5020d,sign-off (partial),-0.36172,-2.575,,,,,eco-xa's round 1; stopped after 16 checks; parasitics FAIL (36 nets without parasitics); electrical 8 slew pins (2.6 ns); slack open; rebuilt ERROR (no views built)
 rel-base-2,4a1df23,detailed route,-0.641,-9.315,-0.005,0,0,1153469,make signoff-level FLOW_THREADS=14 ECO_ROUNDS=1; global route -0.969 ns (allow_congestion changes the routes); ECO round stopped at 16 then 32 Metal5 shorts (net37639 and net38221); stopped for time without a sign-off run
+eco-xc,fd57bd2,ECO stage (trial),,,,,,,rel-base-2's routed database; pins taken off and put back gave no new guides (598676 as before; 4325 first-pass markers as before); stopped
+eco-xd,d9c57fe,ECO stage (trial),,,,,,,rel-base-2's routed database; 535 touched nets made again; incremental global route stopped with GRT-0232 after 19 minutes

@@ -108,7 +108,8 @@ Open:
   commit 907dcda (r6d's -0.323 ns, rel-base's -0.571 ns, eco-xa's -0.362 ns) were timed with the nets that the
   round's repair made left unrouted (36 in eco-xa), so they are optimistic by an amount not measured; commit
   d9c57fe makes each touched net again so that the incremental route gives it guides (commit fd57bd2's first attempt
-  gave none), and trial eco-xd runs it on rel-base-2's routed database (-0.641 ns). The worst paths
+  gave none). On rel-base-2's routed database (-0.641 ns) that stopped the incremental route with GRT-0232 (trial
+  eco-xd), so commit 44c6e49 keeps its congested result; trial eco-xe, which runs it, had not ended at hand-in. The worst paths
   end on nets that detour round an SRAM row (1,404 um routed for a 317 um span in r6d), or start at registers whose
   clock the ECO stage buffered (eco-xa's worst, `u_correlator.high_i[3][0]` to `acc_i[3][27]`, launches 0.44 ns
   after it captures); placement keeps the correlator's logic on both sides of the SRAM rows, and no region guides
