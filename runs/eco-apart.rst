@@ -63,9 +63,11 @@ Findings
   move is not their cause.
 - Round 1 of eco-xa still leaves ``u_correlator.acc_i[1][7]`` and ``[8]``
   with 2.55 to 2.60 ns of slew on their D pins (sign-off limit 2.507 ns),
-  behind drivers whose nets gained antenna diodes after the round's
-  ``repair_design``; a later round repairs them on extracted parasitics,
-  but the last round's antenna pass is not followed by a repair.
+  on nets that also gained antenna diodes after the round's
+  ``repair_design``, which worked on Steiner estimates; a later round
+  repairs such misses on extracted parasitics, but nothing repairs after
+  the last round. Which of the wire or the diodes causes them was not
+  examined.
 
 Rounds in processes of their own
 --------------------------------

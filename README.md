@@ -133,9 +133,10 @@ Open:
 - The final revision's ECO rounds took up every net after about 30,000 first-pass markers; they now take up only
   the changed nets, as the base's do (commit 4a1df23), on the reasoning that those markers had the base's cause.
   This has not been tried on the final revision.
-- The ECO stage's round repairs slew before its antenna pass, so diodes added after it can leave slew misses: in
-  eco-xa, `u_correlator.acc_i[1][7]` and `[8]` saw 2.55 to 2.60 ns on their D pins (at most 2.507) behind nets that
-  gained diodes. A later round repairs them on extracted parasitics; the last round's are left.
+- The ECO stage's round repairs slew on Steiner estimates before it routes and adds antenna diodes, and nothing
+  repairs after that: in eco-xa, `u_correlator.acc_i[1][7]` and `[8]` saw 2.55 to 2.60 ns on their D pins (at most
+  2.507), on nets that also gained diodes. A later round repairs such misses on extracted parasitics; the last
+  round's are left. Which of the wire or the diodes causes them was not examined.
 - The ECO stage's chain removal takes out nearly every buffer that setup repair inserts (121 of 131 in rel-base,
   117 of 117 in r6f), because it removes any rebuffer cell that a buffer drives through a net of one load, not only
   chains of them; setup repair is then in effect sizing only.
