@@ -19,9 +19,9 @@ What changed against run rel-base
 
 Run rel-base's round extracted in the session that then routed, and its
 router's first pass found about 23,400 markers, as many as a whole route. In
-both trials the first pass found 3,986 (eco-xa) and 4,583 (eco-xb): the
-in-session extraction had dropped every net's patches, and the router had
-redone them all.
+both trials the first pass found 3,986 (eco-xa) and 4,583 (eco-xb), which
+fits sign-off's note that extraction drops the router's patches: in
+rel-base the router had redone every net.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +55,9 @@ Findings
 --------
 
 - Extraction in a child process ends the whole-block first pass, and the
-  round converges to no marker (eco-xa).
+  round converges to no router marker (eco-xa); but 36 of its new nets were
+  left without a wire, which the router does not count (see the sign-off
+  run below).
 - With the register move, the router again stopped at 5 Metal5 shorts,
   where eco-xa, which differs only in the move, reached none. The move stays
   off (commit 9a5020d). Run rel-base-2's round, without a move, later
