@@ -180,6 +180,19 @@ those nets in FastRoute's maze routing (``mazeRouteMSMD`` under
 round with GRT-0232 (congestion too high) after 19 minutes; the stage
 failed, as a round that fails should. Commit 44c6e49 has the rounds'
 incremental routes keep a congested result (``-allow_congestion``), as the
-global routing stage's do, and leaves the overflow to the router. Trial
-eco-xe runs it the same way; it had not ended when this record was
-written.
+global routing stage's do, and leaves the overflow to the router.
+
+Trial eco-xe (commit 44c6e49, the same start, 14 threads) passed the
+incremental route with congestion (GRT-0115) in about 6 minutes, and the
+router read 602,675 guides, 3,999 more than without the nets made again.
+From the same repair as run rel-base-2's round, whose router had stopped at
+16 Metal5 shorts over two bank SRAMs, its router went 5,399, 387, 279, 1,
+0 markers in five iterations, with no short: the stale guides of the nets
+whose pins the repair changed are the likely cause of those shorts. The
+antenna check then found 28 nets, repair inserted 48 diodes, and the
+router's next call stopped with DRT-0352 (input route guides are
+congested): the guides still carry the congestion flag that
+``-allow_congestion`` clears only in the call that routes them. The round
+failed, and with it the trial (1,672 s); no database was saved, and no
+timing was taken. The antenna pass's incremental route needs the same
+allowance; this was not done before hand-in.

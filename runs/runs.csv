@@ -50,3 +50,4 @@ signoff-xa,9a5020d,sign-off (partial),-0.36172,-2.575,,,,,eco-xa's round 1; stop
 rel-base-2,4a1df23,detailed route,-0.641,-9.315,-0.005,0,0,1153469,make signoff-level FLOW_THREADS=14 ECO_ROUNDS=1; global route -0.969 ns (allow_congestion changes the routes); ECO round stopped at 16 then 32 Metal5 shorts (net37639 and net38221); stopped for time without a sign-off run
 eco-xc,fd57bd2,ECO stage (trial),,,,,,,rel-base-2's routed database; pins taken off and put back gave no new guides (598676 as before; 4325 first-pass markers as before); stopped
 eco-xd,d9c57fe,ECO stage (trial),,,,,,,rel-base-2's routed database; 535 touched nets made again; incremental global route stopped with GRT-0232 after 19 minutes
+eco-xe,44c6e49,ECO stage (trial),,,,,0,,rel-base-2's routed database; touched nets made again and routed with congestion allowed; 602675 guides; router 5399 387 279 1 0 without Metal5 shorts; after 48 antenna diodes the router stopped with DRT-0352 (congested guides); round failed; no timing

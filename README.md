@@ -109,7 +109,10 @@ Open:
   round's repair made left unrouted (36 in eco-xa), so they are optimistic by an amount not measured; commit
   d9c57fe makes each touched net again so that the incremental route gives it guides (commit fd57bd2's first attempt
   gave none). On rel-base-2's routed database (-0.641 ns) that stopped the incremental route with GRT-0232 (trial
-  eco-xd), so commit 44c6e49 keeps its congested result; trial eco-xe, which runs it, had not ended at hand-in. The worst paths
+  eco-xd), so commit 44c6e49 keeps its congested result. Trial eco-xe then routed the round to no marker in five
+  iterations, with none of the Metal5 shorts that rel-base-2's same round had left, but the router refused the
+  guides as congested (DRT-0352) after the antenna repair, and the round failed: the ECO stage does not complete
+  at hand-in. The worst paths
   end on nets that detour round an SRAM row (1,404 um routed for a 317 um span in r6d), or start at registers whose
   clock the ECO stage buffered (eco-xa's worst, `u_correlator.high_i[3][0]` to `acc_i[3][27]`, launches 0.44 ns
   after it captures); placement keeps the correlator's logic on both sides of the SRAM rows, and no region guides
@@ -120,8 +123,9 @@ Open:
   no marker, with it the router stopped at the same 5 shorts, and registers are no longer moved (commit 9a5020d).
   But run rel-base-2's round, with no move, stopped at the same 5 shorts of `net37639` and 11 of `net38221`, so the
   move is not their cause. Both nets join two buffers in the channel at an SRAM's edge, and the round's new routes
-  cross the SRAM as vertical Metal5 jogs over the macro grid's horizontal straps; why those routes enter the SRAM's
-  area is not found.
+  cross the SRAM as vertical Metal5 jogs over the macro grid's horizontal straps. Trial eco-xe, which gives every
+  touched net new guides, routed the same repair without them, so nets that kept the guides of their old pins are
+  the likely cause.
 - The ECO stage extracted in the session that then routed and saved: extraction drops the router's patches, so the
   router redid every net in its first pass (about 23,400 markers) and the whole sign-off run of rel-base counted
   19,258 Min_Area markers. Each round now runs in a process of its own, and each saved database is extracted in
