@@ -191,8 +191,8 @@ From the same repair as run rel-base-2's round, whose router had stopped at
 whose pins the repair changed are the likely cause of those shorts. The
 antenna check then found 28 nets, repair inserted 48 diodes, and the
 router's next call stopped with DRT-0352 (input route guides are
-congested): the guides still carry the congestion flag that
-``-allow_congestion`` clears only in the call that routes them. The round
+congested), probably because the antenna repair's own global routing marked
+guides congested without the round's allowance (not examined). The round
 failed, and with it the trial (1,672 s); no database was saved, and no
 timing was taken. The antenna pass's incremental route needs the same
 allowance; this was not done before hand-in.
