@@ -56,8 +56,14 @@ set overflow ""
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   file delete $out/9_eco_round_$round.met $out/9_eco_round_$round.odb
   puts "eco: round $round from $last"
-  run_child flow/eco_round.tcl $out/logs/9_eco_round_$round.log \
-    [dict create ECO_ROUND $round ECO_INPUT $last ECO_SPEF $last_spef]
+  # A round that fails is not taken either: the stage keeps the last clean database and says so, so that the
+  # level still reaches GDS and sign-off. In trial eco-xe the router refused the round's guides after its antenna
+  # repair (DRT-0352).
+  if {[catch { run_child flow/eco_round.tcl $out/logs/9_eco_round_$round.log \
+                 [dict create ECO_ROUND $round ECO_INPUT $last ECO_SPEF $last_spef] } message]} {
+    puts "eco: ROUND $round FAILED, the stage keeps $last: $message"
+    break
+  }
   catch { puts [exec grep -E {^(eco:|round [0-9]+:|removing|[0-9]+ nets rerouted)} $out/logs/9_eco_round_$round.log] }
   if {[file exists $out/9_eco_round_$round.met]} {
     break

@@ -196,3 +196,10 @@ guides congested without the round's allowance (not examined). The round
 failed, and with it the trial (1,672 s); no database was saved, and no
 timing was taken. The antenna pass's incremental route needs the same
 allowance; this was not done before hand-in.
+
+The driver now treats a failed round as one that is not taken: it keeps the
+last clean database and ends the rounds. A stand-in round script that only
+raises an error, with ``ECO_ROUNDS=2`` on run rel-base's ``9_route.odb`` (8
+threads): the driver printed ``ROUND 1 FAILED, the stage keeps 9_route``,
+saved ``9_route`` as the stage's database and reported the routing stage's
+figures (-0.707 ns), exiting without error.

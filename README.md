@@ -111,8 +111,9 @@ Open:
   gave none). On rel-base-2's routed database (-0.641 ns) that stopped the incremental route with GRT-0232 (trial
   eco-xd), so commit 44c6e49 keeps its congested result. Trial eco-xe then routed the round to no marker in five
   iterations, with none of the Metal5 shorts that rel-base-2's same round had left, but the router refused the
-  guides as congested (DRT-0352) after the antenna repair, and the round failed: the ECO stage does not complete
-  at hand-in. The worst paths
+  guides as congested (DRT-0352) after the antenna repair, and the round failed. At hand-in the stage keeps the
+  routed database when a round fails (commit after f74d2d5), so a base rebuild reaches sign-off without an ECO
+  change; that has not been run. The worst paths
   end on nets that detour round an SRAM row (1,404 um routed for a 317 um span in r6d), or start at registers whose
   clock the ECO stage buffered (eco-xa's worst, `u_correlator.high_i[3][0]` to `acc_i[3][27]`, launches 0.44 ns
   after it captures); placement keeps the correlator's logic on both sides of the SRAM rows, and no region guides
@@ -178,7 +179,8 @@ floorplan check, with about 15 threads at once. `.ci/run` installs the packages 
 `make signoff` rebuilds both revisions from the checkout to GDS, the ECO stage included (about four hours for
 the base with `FLOW_THREADS=14` and one ECO round in run rel-base; the stage's default is three rounds, up to an
 hour each; each round runs in an OpenROAD process of its own and each routed database is extracted in another,
-and a round that leaves router markers or antenna nets is not taken), builds their views, runs `signoff run signoff/LEVEL.toml` on each (about 80 minutes, most of it
+and a round that fails or leaves router markers or antenna nets is not taken, the stage keeping the last clean
+database), builds their views, runs `signoff run signoff/LEVEL.toml` on each (about 80 minutes, most of it
 DRC) and then every own script with its self-test. Only SIGNOFF PASS from that command, with every own script
 passing, signs a revision off. `make RUN=pex_final ...` selects the final revision for any flow target; its
 floorplan takes the base's pins from `build/flow/pex_base/2_floorplan.odb`, which it builds first.
