@@ -112,7 +112,7 @@ Open:
   eco-xd), so commit 44c6e49 keeps its congested result. Trial eco-xe then routed the round to no marker in five
   iterations, with none of the Metal5 shorts that rel-base-2's same round had left, but the router refused the
   guides as congested (DRT-0352) after the antenna repair, and the round failed. At hand-in the stage keeps the
-  routed database when a round fails (commit after f74d2d5), so a base rebuild reaches sign-off without an ECO
+  routed database when a round fails (commit 17303fc), so a base rebuild reaches sign-off without an ECO
   change; that has not been run. The worst paths
   end on nets that detour round an SRAM row (1,404 um routed for a 317 um span in r6d), or start at registers whose
   clock the ECO stage buffered (eco-xa's worst, `u_correlator.high_i[3][0]` to `acc_i[3][27]`, launches 0.44 ns
