@@ -38,8 +38,9 @@ Release 1.0 has not been made. Neither revision is signed off, and `signoff run 
   -0.641 ns with 0 markers; its ECO round stopped at 16, then 32, Metal5 shorts over two bank SRAMs, and it was
   stopped for time without a sign-off run (runs/rel-base-2.rst). Sign-off of trial eco-xa's round showed that the
   ECO stage left the nets that its repair made unrouted (36 nets without parasitics), and so every ECO figure since
-  commit 907dcda, r6d's -0.323 ns among them, was timed without those wires; commit d9c57fe makes each touched net again so that it gets guides
-  (runs/eco-apart.rst). The last whole sign-off run of the base remains signoff-r6a (commit d4c868d, -0.466 ns).
+  commit 907dcda, r6d's -0.323 ns among them, was timed without those wires. With every touched net made again so
+  that it gets guides (commits d9c57fe and 44c6e49), trial eco-xe routed the round without markers or shorts, then
+  failed with DRT-0352 after its antenna repair, so no ECO database has reached sign-off since (runs/eco-apart.rst). The last whole sign-off run of the base remains signoff-r6a (commit d4c868d, -0.466 ns).
   The committed views are r6a's.
 - Final revision: routed (run fin-second) and taken through one whole sign-off run (commit 98a50a8): SIGNOFF FAIL
   with 23 checks passed. Its pins and outline are proved equal to the base's (`[frozen]`), DRC, LVS and IR pass. Its
