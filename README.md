@@ -157,7 +157,7 @@ Open:
   runs/route-r6a.rst).
 - `make ci` took 21.9 minutes in CI at the last landing (1,315 s), against the 20 aimed at; a rehearsal of
   `.ci/run` on a clean clone with an empty HOME at commit fd57bd2 took 27.6 minutes, beside an ECO trial and a flow
-  run on the same machine.
+  run on the same machine, and at commit decec18 19.4 minutes on an otherwise idle machine; both passed.
 
 Every miss of the base revision stands in `signoff/pending` with its figure and cause. Under the project's own key
 `clock_check` stands the clock check's skew target.
