@@ -156,6 +156,43 @@ proc relocate_separated_registers {margin} {
   return $count
 }
 
+# The round's incremental global route keeps a congested result (-allow_congestion, see eco_round below), and the
+# antenna repair's own reroute then marks guides over the overflowed edges as congested. The detailed router
+# refuses any congested guide (DRT-0352, trial eco-xe), although it met the same overflow in the round's first
+# detailed route. Each such guide is made again, unflagged, with its layer, via layer, box and pin and jumper
+# flags; the router then meets the overflow, and its markers decide whether the round is taken.
+proc clear_guide_congestion {} {
+  set nets 0
+  set guides 0
+  foreach net [[ord::get_db_block] getNets] {
+    set kept {}
+    set congested 0
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        set congested 1
+      }
+      lappend kept [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isConnectedToTerm] \
+                      [$guide isJumper]]
+    }
+    if {!$congested} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach entry $kept {
+      lassign $entry layer via_layer box term jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $guide setIsConnectedToTerm $term
+      $guide setIsJumper $jumper
+      incr guides
+    }
+    incr nets
+  }
+  puts "guides made again without the congested flag: $guides on $nets nets"
+  return $nets
+}
+
 # Route the changed nets. On a trial of this stage the router refused the old wires of 67 untouched nets as
 # non-orthogonal (DRT-1010), though none of their stored segments is: those nets lose their wires and get a new
 # global route, and the router starts again.
@@ -163,6 +200,7 @@ set eco_route_attempts 4
 proc route_changed_nets {markers_file} {
   global drt_end_iteration eco_route_attempts
   for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+    clear_guide_congestion
     utl::teeStringBegin
     set failed [catch { detailed_route -output_drc $markers_file -droute_end_iter $drt_end_iteration -verbose 1 } message]
     set log [utl::teeStringEnd]
