@@ -46,6 +46,28 @@ proc extract_saved {database stage} {
   }
 }
 
+# The worst slack of an extracted stage over the checks that the rounds repair: setup at the slow corner, hold
+# at both, as flow/extract.tcl wrote them
+proc extracted_slack {stage} {
+  global out
+  if {![file exists $out/$stage.slack]} {
+    error "extraction wrote no $out/$stage.slack"
+  }
+  set worst ""
+  foreach {name value} [exec cat $out/$stage.slack] {
+    if {![string is double -strict $value]} {
+      error "$out/$stage.slack: $name has no slack ($value)"
+    }
+    if {$worst eq "" || $value < $worst} {
+      set worst $value
+    }
+  }
+  if {$worst eq ""} {
+    error "$out/$stage.slack holds no slack"
+  }
+  return $worst
+}
+
 # The routing stage's database, extracted as sign-off extracts it
 file mkdir $out/logs
 extract_saved 9_route 9_eco_before
@@ -53,6 +75,15 @@ set last 9_route
 set last_spef 9_eco_before
 set last_drc $out/reports/9_route_drc.rpt
 set overflow ""
+# The stage keeps its best clean database, by the worst of setup and hold slack, and not simply the last: a
+# clean round can still lose slack on a net that it routed again, and the next round starts from it to repair
+# that, but its result may be worse again
+set best $last
+set best_spef $last_spef
+set best_drc $last_drc
+set best_slack [extracted_slack $last_spef]
+set best_overflow $overflow
+puts "eco: $last reads a worst slack of $best_slack ns"
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   file delete $out/9_eco_round_$round.met $out/9_eco_round_$round.odb
   puts "eco: round $round from $last"
@@ -88,9 +119,23 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set last 9_eco_round_$round
   set last_spef 9_eco_round_$round
   set last_drc $out/reports/9_eco_round_${round}_drc.rpt
+  set slack [extracted_slack $last_spef]
+  puts "eco: round $round reads a worst slack of $slack ns against $best_slack ns in $best"
+  if {$slack > $best_slack} {
+    set best $last
+    set best_spef $last_spef
+    set best_drc $last_drc
+    set best_slack $slack
+    set best_overflow $overflow
+  }
 }
+set last $best
+set last_spef $best_spef
+set last_drc $best_drc
+set overflow $best_overflow
+puts "eco: the stage keeps $best, worst slack $best_slack ns"
 
-# The stage's database and parasitics are the last round's
+# The stage's database and parasitics are those of its best clean round, or the routing stage's
 file copy -force $out/$last.odb $out/9_eco.odb.tmp
 file rename -force $out/9_eco.odb.tmp $out/9_eco.odb
 foreach corner $corners {

@@ -6,3 +6,14 @@ read_corners
 read_db $::env(EXTRACT_DATABASE)
 extract_corners $::env(EXTRACT_STAGE)
 puts "extracted $::env(EXTRACT_DATABASE) to $out/$::env(EXTRACT_STAGE)_*.spef"
+
+# Time the extracted database in this session, which saves nothing, so that the ECO stage can keep its best
+# round: in trial eco-xf a clean round read -1.319 ns of setup from a start at -0.641 ns, since a net that its
+# repair had touched was routed again with a detour (467 fF)
+set ::clock_tree_built 1
+read_constraints
+set slack [open $out/$::env(EXTRACT_STAGE).slack w]
+puts $slack "setup [worst_slack -corner slow -max]"
+puts $slack "hold_slow [worst_slack -corner slow -min]"
+puts $slack "hold_fast [worst_slack -corner fast -min]"
+close $slack
