@@ -12,12 +12,12 @@ set spef_stage $::env(ECO_SPEF)
 open_stage $input
 set_dont_use $backend_dont_use
 set_routing_layers -signal $route_layers -clock $route_layers
-# The final revision starts at 53% and overflowed Metal3 and Metal5 by 47 gcell edges with the base's
-# adjustments, so it keeps more of the horizontal layers' room
-if {$::env(FLOW_RUN) eq "pex_final"} {
-  set grt_layer_adjust {Metal2 0.5 Metal3 0.3 Metal4 0.05 Metal5 0.05}
-}
-foreach {layer adjustment} $grt_layer_adjust {
+# The round's incremental routes run on a routed database, whose guides already hold the routed nets' room, and
+# the adjustments take room away a second time: in trial eco-xf a net that the repair touched was routed again
+# through 81 guides out to the block's west edge and back (about 1.7 mm, 467 fF). The rounds route with no
+# adjustment, and the router meets the real wires.
+set eco_grt_layer_adjust {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
+foreach {layer adjustment} $eco_grt_layer_adjust {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 

@@ -203,3 +203,112 @@ raises an error, with ``ECO_ROUNDS=2`` on run rel-base's ``9_route.odb`` (8
 threads): the driver printed ``ROUND 1 FAILED, the stage keeps 9_route``,
 saved ``9_route`` as the stage's database and reported the routing stage's
 figures (-0.707 ns), exiting without error.
+
+Trial eco-xf: congested guides after the antenna repair
+-------------------------------------------------------
+
+Commit 553ee4e (the round's script as at 44c6e49, plus the guide fix below),
+on run rel-base-2's ``9_route.odb`` and its extraction, round 1 alone
+(``flow/eco_round.tcl`` run directly, 14 threads), 08:37 to 09:02.
+
+The detailed router refuses a database in which any guide is flagged
+congested (its guide reader stops with DRT-0352 at the first one). The
+round's own incremental route keeps a congested result and had flagged none
+("guides made again without the congested flag: 0 on 0 nets" before the
+first route); the antenna repair's reroute flagged 735 guides on its 28
+nets. Commit 553ee4e makes each flagged guide again, unflagged, with its
+layer, via layer, box and pin and jumper flags, before each detailed route.
+
+Tool lines of the round (``logs/9_eco_round_1.log``)::
+
+  eco: round 1 starts at setup -0.641 ns, hold -0.005 ns
+  535 nets rerouted for 68 new cells
+  guides made again without the congested flag: 0 on 0 nets
+      Completing 100% with 3989 violations.   (then 387, 279, 1, 0)
+  [INFO ANT-0002] Found 28 net violations.
+  [INFO GRT-0015] Inserted 48 diodes.
+  guides made again without the congested flag: 735 on 28 nets
+      Completing 100% with 1332 violations.   (then 76, 59, 0)
+  [INFO ANT-0002] Found 0 net violations.
+  eco: round 1: overflow 0, router markers 0, antenna nets 0
+
+No net of two or more pins was left without a wire. The saved database,
+extracted as sign-off extracts (``flow/extract.tcl``, 4 threads) and timed
+in the flow's session with the tree propagated:
+
+===================================  ==============  ==============
+Figure                               9_route          round 1
+===================================  ==============  ==============
+setup WNS, slow corner (ns)          -0.641           -1.319
+setup TNS, slow corner (ns)          -9.315           -10.912
+hold WNS, slow corner (ns)           +0.089           +0.082
+hold WNS, fast corner (ns)           -0.005           -0.042
+router markers                       0                0
+antenna nets                         0                0
+===================================  ==============  ==============
+
+The round is clean but worse. Its worst path starts at
+``u_correlator.low_i[3][1]``, whose Q net now carries 467 fF at 1.469 ns of
+slew. Before the round that net had 28 guides in a box of 806 to 922 um by
+799 to 1,116 um; the repair put ``rebuffer51172`` beside the register (in
+the channel between the ``u_bank[2]`` SRAMs) and ``rebuffer51173`` beside
+its loads under the steering SRAM, and the incremental route then gave the
+made-again net 81 guides reaching from x = 0 to 914 um, a detour of about
+1.7 mm to the block's west edge and back. The repair's own estimate had
+reached -0.362 ns before its 111 chained buffers were taken out.
+
+What it gained: the round routes to the end with no marker, no antenna net
+and no unrouted net, for the first time since commit 907dcda. What it
+showed: a clean round can lose slack, so commit 2659374 has each extraction
+time its database and the stage keep its best clean database, not its
+last. Why the incremental route detours so far was not settled; the
+global-routing adjustments, which take half of Metal2's and 40% of Metal3's
+room on top of the wires already routed, are the first suspect.
+
+Trial eco-xg: the rounds' global routes without layer adjustments
+-----------------------------------------------------------------
+
+Commit 2659374 plus the change that the next commit makes: the round's
+incremental routes use no global-routing layer adjustment (0 on Metal2 to
+Metal5, where the routing stages take 0.5, 0.4, 0.1 and 0.1). Same start as
+trial eco-xf (run rel-base-2's ``9_route.odb``), round 1 alone, 8 threads,
+09:58 to 11:07. Its repair was eco-xf's to the cell (111 chained buffers
+removed, 535 nets made again for 68 new cells).
+
+Tool lines::
+
+  [WARNING GRT-0115] Global routing finished with congestion.
+      Completing 100% with 3314 violations.   (then 472, 359, 3, 1, 1, 0)
+  [INFO ANT-0002] Found 30 net violations.
+  [INFO GRT-0015] Inserted 48 diodes.
+  guides made again without the congested flag: 685 on 30 nets
+      Completing 100% with 1356 violations.   (then 97, 56, 0)
+  [INFO ANT-0002] Found 3 net violations.
+  [INFO GRT-0015] Inserted 4 diodes.
+      Completing 100% with 285 violations.    (then 24, 10, 0)
+  [INFO ANT-0002] Found 0 net violations.
+  eco: round 1: overflow 0, router markers 0, antenna nets 0
+
+Extracted and timed (``flow/extract.tcl``, then the flow's session on the
+SPEF files):
+
+===================================  ========  ==============  ==============
+Figure                               9_route   eco-xf round 1  eco-xg round 1
+===================================  ========  ==============  ==============
+setup WNS, slow corner (ns)          -0.641    -1.319          -0.540
+setup TNS, slow corner (ns)          -9.315    -10.912         -2.000
+hold WNS, slow corner (ns)           +0.089    +0.082          +0.088
+hold WNS, fast corner (ns)           -0.005    -0.042          +0.033
+router markers                       0         0               0
+antenna nets                         0         0               0
+===================================  ========  ==============  ==============
+
+The worst endpoints are now ``u_correlator.acc_i[3][27]`` (-0.54) and
+``low_i[3][19]`` (-0.37), then ``u_lane[2].u_unit.z_i`` and
+``u_winner.best_y_q`` at -0.09 to -0.12. The round cost a third antenna
+pass and about 25 minutes more routing than eco-xf's. What it gained: the
+first ECO round since commit 907dcda that is clean and better than its
+start, by 0.10 ns of WNS and 7.3 ns of TNS. The extraction's own timing
+(the ``.slack`` file that the stage ranks its rounds by) read hold at the
+fast corner as +0.025 ns, 9 ps below the session that reads the SPEF files;
+the cause was not examined, and the ranking uses the extraction's figure.
