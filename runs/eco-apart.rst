@@ -268,7 +268,8 @@ room on top of the wires already routed, are the first suspect.
 Trial eco-xg: the rounds' global routes without layer adjustments
 -----------------------------------------------------------------
 
-Commit 2659374 plus the change that the next commit makes: the round's
+The ECO scripts of commit c8575b5 (run from the working tree before that
+commit was made, with the same files): the round's
 incremental routes use no global-routing layer adjustment (0 on Metal2 to
 Metal5, where the routing stages take 0.5, 0.4, 0.1 and 0.1). Same start as
 trial eco-xf (run rel-base-2's ``9_route.odb``), round 1 alone, 8 threads,

@@ -52,4 +52,4 @@ eco-xc,fd57bd2,ECO stage (trial),,,,,,,rel-base-2's routed database; pins taken 
 eco-xd,d9c57fe,ECO stage (trial),,,,,,,rel-base-2's routed database; 535 touched nets made again; incremental global route stopped with GRT-0232 after 19 minutes
 eco-xe,44c6e49,ECO stage (trial),,,,,0,,rel-base-2's routed database; touched nets made again and routed with congestion allowed; 602675 guides; router 5399 387 279 1 0 without Metal5 shorts; after 48 antenna diodes the router stopped with DRT-0352 (congested guides); round failed; no timing
 eco-xf,553ee4e,ECO stage (trial),-1.319,-10.912,-0.042,0,0,,rel-base-2's routed database; round 1 alone; 735 congested guides on the 28 antenna nets made again unflagged; router 3989 387 279 1 0 then 1332 76 59 0 after 48 diodes; 0 antenna nets; 0 unrouted nets; worse than the start (-0.641) after a touched net detoured to the west edge (467 fF)
-eco-xg,2659374+,ECO stage (trial),-0.540,-2.000,0.033,0,0,,rel-base-2's routed database; round 1 alone; rounds' incremental global routes without layer adjustments (the next commit); router 3314 ... 0 then three antenna passes (48 4 0 diodes) to 0; clean and better than the start (-0.641)
+eco-xg,c8575b5,ECO stage (trial),-0.540,-2.000,0.033,0,0,,rel-base-2's routed database; round 1 alone; rounds' incremental global routes without layer adjustments; router 3314 ... 0 then three antenna passes (48 4 0 diodes) to 0; clean and better than the start (-0.641)
