@@ -313,3 +313,8 @@ start, by 0.10 ns of WNS and 7.3 ns of TNS. The extraction's own timing
 (the ``.slack`` file that the stage ranks its rounds by) read hold at the
 fast corner as +0.025 ns, 9 ps below the session that reads the SPEF files;
 the cause was not examined, and the ranking uses the extraction's figure.
+
+Trial eco-xg's second round (same scripts, on its first round's database,
+8 threads): ``eco: round 2: overflow 0, router markers 0, antenna nets 0``;
+its extraction's own timing reads setup -0.327 ns, hold +0.097 ns slow and
++0.024 ns fast. No sign-off run was made on it.

@@ -53,3 +53,5 @@ eco-xd,d9c57fe,ECO stage (trial),,,,,,,rel-base-2's routed database; 535 touched
 eco-xe,44c6e49,ECO stage (trial),,,,,0,,rel-base-2's routed database; touched nets made again and routed with congestion allowed; 602675 guides; router 5399 387 279 1 0 without Metal5 shorts; after 48 antenna diodes the router stopped with DRT-0352 (congested guides); round failed; no timing
 eco-xf,553ee4e,ECO stage (trial),-1.319,-10.912,-0.042,0,0,,rel-base-2's routed database; round 1 alone; 735 congested guides on the 28 antenna nets made again unflagged; router 3989 387 279 1 0 then 1332 76 59 0 after 48 diodes; 0 antenna nets; 0 unrouted nets; worse than the start (-0.641) after a touched net detoured to the west edge (467 fF)
 eco-xg,c8575b5,ECO stage (trial),-0.540,-2.000,0.033,0,0,,rel-base-2's routed database; round 1 alone; rounds' incremental global routes without layer adjustments; router 3314 ... 0 then three antenna passes (48 4 0 diodes) to 0; clean and better than the start (-0.641)
+rel-base-3,2659374,sign-off (whole),-0.37077,-1.309,,0,0,1160800,make signoff-level FLOW_THREADS=14 from rel-base-2's routed stages; ECO kept round 2 of 3 (-1.319 -0.371 -0.385); SIGNOFF FAIL 25 passed; rebuilt failed (old views); slack clocks electrical goals open
+eco-xg-2,c8575b5,ECO stage (trial),-0.327,,0.024,0,0,,eco-xg's second round on its first; clean; worst slack from the extraction's own timing

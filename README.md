@@ -31,17 +31,14 @@ split between the banks and the lanes whose results it takes. No unit is guided 
 
 Release 1.0 has not been made. Neither revision is signed off, and `signoff run --release` was not run.
 
-- Base revision: rebuilt twice by `make RUN=pex_base signoff-level` with `FLOW_THREADS=14`. Run rel-base (commits
-  33e9363 and 10112e3) repeated run r6a's figures exactly up to detailed routing; its ECO round reached -0.571 ns
-  but left 15 Metal5 shorts, and its whole sign-off run gave SIGNOFF FAIL with 21 checks passed (runs/rel-base.rst).
-  Run rel-base-2 (commits 9a5020d to 4a1df23, the ECO stage in processes of its own) reached detailed routing at
-  -0.641 ns with 0 markers; its ECO round stopped at 16, then 32, Metal5 shorts over two bank SRAMs, and it was
-  stopped for time without a sign-off run (runs/rel-base-2.rst). Sign-off of trial eco-xa's round showed that the
-  ECO stage left the nets that its repair made unrouted (36 nets without parasitics), and so every ECO figure since
-  commit 907dcda, r6d's -0.323 ns among them, was timed without those wires. With every touched net made again so
-  that it gets guides (commits d9c57fe and 44c6e49), trial eco-xe routed the round without markers or shorts, then
-  failed with DRT-0352 after its antenna repair, so no ECO database has reached sign-off since (runs/eco-apart.rst). The last whole sign-off run of the base remains signoff-r6a (commit d4c868d, -0.466 ns).
-  The committed views are r6a's.
+- Base revision: run rel-base-3 (`make RUN=pex_base FLOW_THREADS=14 signoff-level` at commit 2659374, restarted at
+  the ECO stage from run rel-base-2's routed stages) took it through three ECO rounds, kept the best (round 2), and
+  made a whole sign-off run: SIGNOFF FAIL with 25 checks passed. Routing, parasitics (every net routed), antenna, DRC,
+  LVS, IR, rtl, gatesim and mutants pass; setup is -0.371 ns on 10 endpoints, 3 clock pins see 215.8 ps of slew,
+  clk_core's port-register skew is 0.540 ns, 2 data pins miss slew, and `rebuilt` failed because the committed
+  Liberty views were still r6a's (commit 90ee29e now holds rel-base-3's). See runs/rel-base-3.rst. The run was not
+  made with `--record`. Commit c8575b5 changed the ECO rounds' global routing after it (trial eco-xg: -0.327 ns
+  after two rounds, without a sign-off run), so main's `make signoff` does not repeat rel-base-3 exactly.
 - Final revision: routed (run fin-second) and taken through one whole sign-off run (commit 98a50a8): SIGNOFF FAIL
   with 23 checks passed. Its pins and outline are proved equal to the base's (`[frozen]`), DRC, LVS and IR pass. Its
   ECO stage did not converge in two attempts (fin-second, fin-third); a third, which routes every net again, was
@@ -60,13 +57,13 @@ Figures are from the slow corner (1.08 V, 125 C) with 5% OCV unless a row says o
 
 | Target | Requirement | Base revision (pex_base) | Final revision (pex_final) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; slack and clocks open; antenna, DRC and electrical failed only on stale pending rows, removed since; the die-area goal fails on a locked range that misstates the outline (pending) (run signoff-r6a, commit d4c868d) | SIGNOFF FAIL: 23 checks passed; slack open; clocks, antenna, electrical, mutants, rtl and goals fail (run fin-second, commit 98a50a8) |
-| Setup, clk_core | >= 0 | -0.466 ns, 40 of 15,119 endpoints (signoff-r6a); later ECO figures were timed with the repair's new nets unrouted: -0.323 ns (r6d, signoff-r6d), -0.571 ns (rel-base), -0.362 ns on 22 endpoints (trial eco-xa, partial sign-off signoff-xa); -0.641 ns after detailed routing, before the ECO stage (rel-base-2) | -1.294 ns, without the ECO stage (fin-second) |
-| Hold, both corners, both modes | >= 0 | met (signoff-r6a, signoff-r6d) | -0.282 ns shift slow, -0.127 ns fast, without the ECO stage (fin-second) |
-| Clock-pin slew, typical corner | 150 ps | 175.4 ps on 4 of 7,305 pins (signoff-r6a); 168.3 ps on 2 (signoff-r6d); 182.2 ps on 5 (rel-base) | 573.8 ps on 54 of 8,049 pins (fin-second) |
-| Static IR drop | 3% per rail | 0.08% on VDD, 0.06% on VSS, fed at the crossings of an assumed chip TopMetal2 grid (signoff-r6a) | pass, same feed (fin-second) |
-| DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (signoff-r6a) | clean (fin-second) |
-| Antennas | none | none (signoff-r6a, signoff-r6d) | 1 net, ratio 289.8 (fin-second) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed; slack, clocks, electrical open; rebuilt failed on the old views, since updated; the die-area goal fails on a locked range that misstates the outline (pending) (run rel-base-3, commit 2659374) | SIGNOFF FAIL: 23 checks passed; slack open; clocks, antenna, electrical, mutants, rtl and goals fail (run fin-second, commit 98a50a8) |
+| Setup, clk_core | >= 0 | -0.371 ns, 10 of 15,119 endpoints, TNS -1.309 ns (rel-base-3); -0.466 ns on 40 in signoff-r6a; -0.327 ns in trial eco-xg at commit c8575b5 (flow's extraction, no sign-off run) | -1.294 ns, without the ECO stage (fin-second) |
+| Hold, both corners, both modes | >= 0 | met (rel-base-3, signoff-r6a) | -0.282 ns shift slow, -0.127 ns fast, without the ECO stage (fin-second) |
+| Clock-pin slew, typical corner | 150 ps | 215.8 ps on 3 of 7,305 pins; clk_core port-register skew 0.540 ns on 2 (limit 0.5) (rel-base-3) | 573.8 ps on 54 of 8,049 pins (fin-second) |
+| Static IR drop | 3% per rail | pass, fed at the crossings of an assumed chip TopMetal2 grid (rel-base-3); 0.08% on VDD, 0.06% on VSS in signoff-r6a | pass, same feed (fin-second) |
+| DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (rel-base-3) | clean (fin-second) |
+| Antennas | none | none (rel-base-3) | 1 net, ratio 289.8 (fin-second) |
 | Path turnaround (cycles per path - 16384 / lanes) | at most 100 base, 116 final | 65.7 (5,527 cycles, 3 lanes; bench, signoff-r6a) | 80.7 (5,542 cycles, 3 lanes; bench of level pex_final at commit c28a484) |
 | Beamscan lanes | 3 to 6 | 3 | 3 |
 | Cells (synthesis, without ABC buffers) | about 30,500 base, 33,000 final | 52,515 | 57,026 (+8.6%) |
@@ -76,7 +73,7 @@ Figures are from the slow corner (1.08 V, 125 C) with 5% OCV unless a row says o
 | No unknown control output after reset | passes | passes (`make check-reset-x`, r6a and r6d) | passes (fin-second) |
 | Clock skew over the registers (own check) | 0.30 ns aimed at | 0.747 ns (r6a), 0.752 ns (r6d) at the slow corner (`make check-clocks`) | 0.796 ns; three u_bank[0] SRAM clock pins up to 0.143 ns late (fin-second) |
 
-Runs are recorded in `runs/` (route-r6a.rst, eco-trials.rst, eco-rounds.rst, rel-base.rst, rel-final.rst,
+Runs are recorded in `runs/` (rel-base-3.rst, eco-apart.rst, rel-base-2.rst, route-r6a.rst, eco-trials.rst, eco-rounds.rst, rel-base.rst, rel-final.rst,
 fin-first.rst, fin-second.rst, closure-trials.rst and the table runs.csv).
 
 ## Status
@@ -105,21 +102,17 @@ Closed:
 
 Open:
 
-- Setup of the base revision: -0.466 ns in the last whole sign-off run (signoff-r6a). The ECO figures since
-  commit 907dcda (r6d's -0.323 ns, rel-base's -0.571 ns, eco-xa's -0.362 ns) were timed with the nets that the
-  round's repair made left unrouted (36 in eco-xa), so they are optimistic by an amount not measured; commit
-  d9c57fe makes each touched net again so that the incremental route gives it guides (commit fd57bd2's first attempt
-  gave none). On rel-base-2's routed database (-0.641 ns) that stopped the incremental route with GRT-0232 (trial
-  eco-xd), so commit 44c6e49 keeps its congested result. Trial eco-xe then routed the round to no marker in five
-  iterations, with none of the Metal5 shorts that rel-base-2's same round had left, but the router refused the
-  guides as congested (DRT-0352) after the antenna repair, and the round failed. At hand-in the stage keeps the
-  routed database when a round fails (commit 17303fc), so a base rebuild reaches sign-off without an ECO
-  change; that has not been run. The worst paths
-  end on nets that detour round an SRAM row (1,404 um routed for a 317 um span in r6d), or start at registers whose
-  clock the ECO stage buffered (eco-xa's worst, `u_correlator.high_i[3][0]` to `acc_i[3][27]`, launches 0.44 ns
-  after it captures); placement keeps the correlator's logic on both sides of the SRAM rows, and no region guides
-  it yet.
-- Routing after the ECO round: run rel-base's round left 15 Metal5 shorts of `net37639` to the bank macro grid's
+- Setup of the base revision: -0.371 ns on 10 endpoints in run rel-base-3's whole sign-off run. The ECO stage now
+  routes every touched net (each is made again so that the incremental route gives it guides), accepts guides that
+  the antenna repair flags as congested (commit 553ee4e, which ended DRT-0352), and keeps its best clean round
+  (commit 2659374: rel-base-3's round 1 read -1.319 ns after a touched net detoured 1.7 mm to the west edge, round 2
+  -0.371, round 3 -0.385). Commit c8575b5 drops the layer adjustments from the rounds' global routes, which trial
+  eco-xg found to cause that detour (-0.540 then -0.327 ns); it has had no sign-off run. The worst paths end in
+  the correlator (`low_i[3][19]`, `acc_i[3][27]`) on nets that cross the SRAM rows; no region guides the correlator.
+- Data slew after the last ECO round: 2 pins at 2.796 ns (at most 2.507, `u_correlator.buffer_i[1][96]`) in
+  rel-base-3; the round's antenna diodes and reroutes come after its slew repair.
+- Routing after the ECO round (closed in run rel-base-3, whose three rounds left no marker and whose sign-off
+  routing check passes; kept here for its history): run rel-base's round left 15 Metal5 shorts of `net37639` to the bank macro grid's
   straps over `u_bank[3].u_ram[0]`, and trial r6e 5. Trials eco-xa and eco-xb on rel-base's routed database
   (runs/eco-apart.rst) differ only in the move of one register across an SRAM: without it the round converged to
   no marker, with it the router stopped at the same 5 shorts, and registers are no longer moved (commit 9a5020d).
@@ -155,9 +148,9 @@ Open:
   utilization of 63.52% (at most 62%).
 - The flow's own session times the reset pins through the test-mode bypass against the functional 8 ns bound (see
   runs/route-r6a.rst).
-- `make ci` took 21.9 minutes in CI at the last landing (1,315 s), against the 20 aimed at; a rehearsal of
-  `.ci/run` on a clean clone with an empty HOME at commit fd57bd2 took 27.6 minutes, beside an ECO trial and a flow
-  run on the same machine, and at commit decec18 19.4 minutes on an otherwise idle machine; both passed.
+- `make ci` took 18.0 minutes in CI at the last landing (1,078 s). A rehearsal of `.ci/run` on a clean clone with an
+  empty HOME at commit 2659374 passed in 27.1 minutes (1,626 s) beside the ECO stage and an ECO trial on the same
+  machine; the commits after it change only the ECO scripts, views and records, which `make ci` does not run.
 
 Every miss of the base revision stands in `signoff/pending` with its figure and cause. Under the project's own key
 `clock_check` stands the clock check's skew target.
