@@ -1,6 +1,8 @@
 # Sign-off of both revisions, from the checkout to GDS
 
 SIGNOFF ?= signoff
+# Extra options of the command, such as --record to write the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/$(RUN)
 LEVELS := pex_base pex_final
 
@@ -20,7 +22,7 @@ signoff-level:
 
 # The views are built first, because sign-off compares the committed ones with them
 signoff-command: $(OUT)/10_final.gds views
-	$(SIGNOFF) run signoff/$(RUN).toml -j 8 --out $(SIGNOFF_OUT) 2>&1 | tee $(OUT)/logs/signoff.log
+	$(SIGNOFF) run signoff/$(RUN).toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(OUT)/logs/signoff.log
 
 # The floorplan check runs on the placed database for the start of placement, then on the final one
 signoff-scripts: $(OUT)/10_final.odb
