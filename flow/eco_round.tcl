@@ -28,10 +28,110 @@ set eco_clock_sink_reach 400.0
 # A register moves across an SRAM only where the paths that it launches keep this much more slack (ns) than its
 # D pin lacks, for the detour that they take on instead: run r6d's detour cost about 0.5 ns
 set eco_relocation_margin 0.5
+# Useful skew (see skew_failing_endpoints): the cells tried on a failing endpoint's clock pin, in order of rising
+# delay, the most endpoints so treated in one round, and the slew (ns, at the slow corner) that the clock pin may
+# then see, kept under sign-off's 150 ps at the typical corner. Tried on trial eco-xg's second round, the step
+# delayed 16 clock pins and took the repair's estimate of setup from -0.327 ns to +0.002 ns (TNS 0) before any
+# setup repair, every D pin's hold keeping at least 0.149 ns.
+set eco_skew_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set eco_skew_limit 40
+set eco_skew_clock_slew 0.150
 # Registers stay where placement put them. In run rel-base's round the one register moved, u_correlator.low_i[3][19],
 # drove 393 fF across the SRAM after routing and failed sign-off's electrical check, and setup ended at -0.571 ns
 # against run r6d's -0.323 ns without a move
 set eco_relocate_registers 0
+
+# Useful skew for the ECO rounds. Delay the clock of a failing setup endpoint register where the paths that it
+# launches and the hold check at its D pin can give up the delay. In trial eco-xg's second round the worst path,
+# u_correlator.channel_coef[3].coef_copy[1] into u_correlator.low_i[3][19] (-0.327 ns), had its capture clock
+# 0.49 ns earlier than its launch clock, while every path that low_i[3][19] launched kept 3.08 ns of slack; setup
+# repair had stopped at -0.321 ns on that endpoint. Each chosen register gets a cell of its own on its clock pin,
+# the first of the cells (in order of rising delay) that meets its D pin's setup, or the last one, and is kept only
+# where the D pin's setup improves, the launched paths keep the setup margin and the D pin's hold keeps the hold
+# margin at every corner, and its clock pin's slew stays under clock_slew (ns, the worst corner). Registers with a
+# port on their D or Q net are left alone, since sign-off bounds the skew between port registers. Returns the
+# registers so skewed, each with its cell and slacks before and after, for the record.
+proc skew_failing_endpoints {prefix cells setup_margin hold_margin clock_slew limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set failing {}
+  foreach inst [$block getInsts] {
+    set d [$inst findITerm D]
+    set q [$inst findITerm Q]
+    set clk [$inst findITerm CLK]
+    if {$d eq "NULL" || $q eq "NULL" || $clk eq "NULL" || [$clk getNet] eq "NULL" || [$d getNet] eq "NULL" ||
+        [$q getNet] eq "NULL" || [llength [[$d getNet] getBTerms]] > 0 || [llength [[$q getNet] getBTerms]] > 0} {
+      continue
+    }
+    set d_slack [get_property [get_pins [pin_name $d]] slack_max]
+    if {$d_slack ne "" && $d_slack < 0} {
+      lappend failing [list $inst $d_slack]
+    }
+  }
+  set skewed {}
+  set count 0
+  foreach entry [lrange [lsort -real -index 1 $failing] 0 [expr {$limit - 1}]] {
+    lassign $entry inst d_slack
+    set d_pin [get_pins [pin_name [$inst findITerm D]]]
+    set q_pin [get_pins [pin_name [$inst findITerm Q]]]
+    set clk [$inst findITerm CLK]
+    set d_slack [get_property $d_pin slack_max]
+    set q_slack [get_property $q_pin slack_max]
+    set hold [get_property $d_pin slack_min]
+    if {$d_slack >= 0 || $q_slack eq "" || $hold eq "" ||
+        $q_slack < -$d_slack + 2 * $setup_margin || $hold < -$d_slack + $hold_margin} {
+      continue
+    }
+    set net [$clk getNet]
+    lassign [pin_location $clk] x y
+    set name "${prefix}_[incr count]"
+    insert_buffer -buffer_cell [lindex $cells 0] -net [get_nets [$net getName]] -load_pins [get_pins [pin_name $clk]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
+    # With one load pin the resizer ignores the net and may name the buffer itself: find it as the pin's driver
+    set branch [$clk getNet]
+    $branch setSigType CLOCK
+    set buffer ""
+    foreach iterm [$branch getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || $branch eq $net} {
+      error "useful skew: no buffer on the clock pin of [$inst getName] after insert_buffer"
+    }
+    set name [$buffer getName]
+    set kept ""
+    foreach cell $cells {
+      replace_cell [get_cells $name] $cell
+      set d_after [get_property $d_pin slack_max]
+      set q_after [get_property $q_pin slack_max]
+      set hold_after [get_property $d_pin slack_min]
+      set slew_after [get_property [get_pins [pin_name $clk]] slew_max]
+      if {$d_after <= $d_slack || $q_after < $setup_margin || $hold_after < $hold_margin || $slew_after > $clock_slew} {
+        break
+      }
+      set kept [list $cell $d_after $q_after $hold_after]
+      if {$d_after >= $setup_margin} {
+        break
+      }
+    }
+    if {$kept eq ""} {
+      # Nothing fitted: take the cell out again and hang the clock pin back on its net
+      $clk disconnect
+      $clk connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $branch
+      incr count -1
+      continue
+    }
+    lassign $kept cell d_after q_after hold_after
+    replace_cell [get_cells $name] $cell
+    lappend skewed [list [$inst getName] $cell $d_slack $d_after $q_slack $q_after $hold $hold_after]
+    puts [format "useful skew: %s behind %s %s, D setup %.3f to %.3f ns, launched paths %.3f to %.3f ns, D hold %.3f to %.3f ns" \
+            [$inst getName] $cell $name $d_slack $d_after $q_slack $q_after $hold $hold_after]
+  }
+  return $skewed
+}
 
 proc net_pins {net} {
   set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
@@ -276,6 +376,14 @@ proc eco_round {round setup_margin spef_stage} {
   # point exception in dpl::Opendp::pointOffMacro
   set clock_buffers [buffer_far_clock_sinks eco_clock_sink_$round $cts_sink_buffer $eco_clock_sink_reach $cts_cluster_size]
   puts "round $round: $clock_buffers buffers for far register clock pins"
+  # Ahead of setup repair, as 'signoff help closing' (Clock gates, trunks and fences) advises for useful skew
+  # after the tree. A failure of the step is reported and the round goes on with setup repair alone.
+  if {[catch { skew_failing_endpoints eco_skew_$round $::eco_skew_cells $setup_margin $eco_hold_margin \
+                 $::eco_skew_clock_slew $::eco_skew_limit } skewed]} {
+    puts "round $round: USEFUL SKEW STEP FAILED: $skewed"
+    set skewed {}
+  }
+  puts "round $round: useful skew on [llength $skewed] failing endpoint registers"
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   # Setup repair strung 41 sg13g2_buf_1 rebuffer cells on one side path of u_lane[2] in the first trial of the
   # rounds, and that path read -3.305 ns extracted; take such chains out before hold repair
