@@ -16,6 +16,18 @@ create_blockage -soft -region [list $strip_x0 $core_y0 $strip_x1 $keepout_y]
 create_blockage -max_density $channel_density -region [list $core_x0 $c1_y0 $strip_x0 $c1_y1]
 create_blockage -max_density $channel_density -region [list $core_x0 $c2_y0 $strip_x0 $c2_y1]
 
+# Thin the final revision's band M as the channels are. In run rel-final its cells filled 78% and 80% of the band's
+# free area west and east of the column gap after detailed placement (69% and 74% in the base's run rel-base-2),
+# the 86 edges that global routing left overflowed lay in and beside the band east of the gap (x 900 to 1,400 um),
+# and the two-pin net of the worst path (u_correlator.data_q into high_q, -2.250 ns) took guides about 3.9 mm long
+# for a span of 0.59 mm, out to x 1,872 um and back. The limit is chosen from the channels, whose 45% limit gave
+# 33% to 38% after detailed placement: 80% is meant to leave the band near 63%, under the base's figures. The
+# base's placement, which routed without overflow, stays as it is.
+set final_band_density 80
+if {$::env(FLOW_RUN) eq "pex_final"} {
+  create_blockage -max_density $final_band_density -region [list $core_x0 $band_y0 $strip_x0 $band_y1]
+}
+
 # No padding, and timing-driven buffering not kept inside the placer: either raised the target density to
 # 0.98 and packed the lanes' region to 80-88% in 100 um windows, where the tree's buffers then had no room
 set place_options [list -routability_driven -density $place_density]
