@@ -41,6 +41,84 @@ set eco_skew_clock_slew 0.150
 # against run r6d's -0.323 ns without a move
 set eco_relocate_registers 0
 
+# Registers that a port reaches through combinational cells alone: at the D pin from an input port, or from the
+# Q pin to an output port. Found on the netlist, since timing queries with -from and -to left the timer's worst
+# slack wrong afterwards (-12.823 ns where the paths read -0.657 ns, on run rel-base-2's routed database).
+# Sequential cells are those with a CLK or GATE pin; clock, supply and macro nets are not followed.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  set seen [dict create]
+  set front {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend front $net
+    }
+  }
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            dict set registers [$inst getName] 1
+          }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "SIGNAL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  set seen [dict create]
+  set front {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend front $net
+    }
+  }
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} {
+          dict set registers [$inst getName] 1
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $registers
+}
+
 # Useful skew for the ECO rounds. Delay the clock of a failing setup endpoint register where the paths that it
 # launches and the hold check at its D pin can give up the delay. In trial eco-xg's second round the worst path,
 # u_correlator.channel_coef[3].coef_copy[1] into u_correlator.low_i[3][19] (-0.327 ns), had its capture clock
@@ -48,9 +126,12 @@ set eco_relocate_registers 0
 # repair had stopped at -0.321 ns on that endpoint. Each chosen register gets a cell of its own on its clock pin,
 # the first of the cells (in order of rising delay) that meets its D pin's setup, or the last one, and is kept only
 # where the D pin's setup improves, the launched paths keep the setup margin and the D pin's hold keeps the hold
-# margin at every corner, and its clock pin's slew stays under clock_slew (ns, the worst corner). Registers with a
-# port on their D or Q net are left alone, since sign-off bounds the skew between port registers. Returns the
-# registers so skewed, each with its cell and slacks before and after, for the record.
+# margin at every corner, and its clock pin's slew stays under clock_slew (ns, the worst corner). Port registers,
+# which a timing path joins to an input or output port, are left alone, since sign-off bounds the skew between
+# them (0.5 ns): the first try of the step, which left out only registers with a port on their own D or Q net,
+# delayed six of u_ingress.config_value, whose skew sign-off had already read as 0.540 ns in run rel-base-3
+# (see port_registers).
+# Returns the registers so skewed, each with its cell and slacks before and after, for the record.
 proc skew_failing_endpoints {prefix cells setup_margin hold_margin clock_slew limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -60,7 +141,7 @@ proc skew_failing_endpoints {prefix cells setup_margin hold_margin clock_slew li
     set q [$inst findITerm Q]
     set clk [$inst findITerm CLK]
     if {$d eq "NULL" || $q eq "NULL" || $clk eq "NULL" || [$clk getNet] eq "NULL" || [$d getNet] eq "NULL" ||
-        [$q getNet] eq "NULL" || [llength [[$d getNet] getBTerms]] > 0 || [llength [[$q getNet] getBTerms]] > 0} {
+        [$q getNet] eq "NULL"} {
       continue
     }
     set d_slack [get_property [get_pins [pin_name $d]] slack_max]
@@ -70,6 +151,7 @@ proc skew_failing_endpoints {prefix cells setup_margin hold_margin clock_slew li
   }
   set skewed {}
   set count 0
+  set ports [port_registers]
   foreach entry [lrange [lsort -real -index 1 $failing] 0 [expr {$limit - 1}]] {
     lassign $entry inst d_slack
     set d_pin [get_pins [pin_name [$inst findITerm D]]]
@@ -80,6 +162,10 @@ proc skew_failing_endpoints {prefix cells setup_margin hold_margin clock_slew li
     set hold [get_property $d_pin slack_min]
     if {$d_slack >= 0 || $q_slack eq "" || $hold eq "" ||
         $q_slack < -$d_slack + 2 * $setup_margin || $hold < -$d_slack + $hold_margin} {
+      continue
+    }
+    if {[dict exists $ports [$inst getName]]} {
+      puts "useful skew: [$inst getName] left alone as a port register"
       continue
     }
     set net [$clk getNet]
