@@ -46,13 +46,24 @@ set eco_relocate_registers 0
 # slack wrong afterwards (-12.823 ns where the paths read -0.657 ns, on run rel-base-2's routed database).
 # Sequential cells are those with a CLK or GATE pin; clock, supply and macro nets are not followed.
 proc port_registers {} {
+  set registers [dict create]
+  foreach {type enter leave pin} {INPUT isInputSignal isOutputSignal D OUTPUT isOutputSignal isInputSignal *} {
+    set registers [dict merge $registers [registers_from_ports $type $enter $leave $pin]]
+  }
+  return $registers
+}
+
+# Registers reached from the ports of one direction: each net's pins that pass the test enter (isInputSignal
+# forward from the inputs, isOutputSignal back from the outputs) lead to their cell; a sequential cell counts if
+# that pin's name matches pin, and any other cell leads on through its pins that pass the test leave
+proc registers_from_ports {type enter leave pin} {
   set block [ord::get_db_block]
   set registers [dict create]
   set seen [dict create]
   set front {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {[$bterm getIoType] eq $type && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
       lappend front $net
     }
   }
@@ -65,51 +76,18 @@ proc port_registers {} {
       dict set seen [$net getName] 1
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+        if {![$iterm $enter] || [[$inst getMaster] isBlock]} {
           continue
         }
         if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} {
-          if {[[$iterm getMTerm] getName] eq "D"} {
+          if {[string match $pin [[$iterm getMTerm] getName]]} {
             dict set registers [$inst getName] 1
           }
           continue
         }
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "SIGNAL"} {
-            lappend next [$output getNet]
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  set seen [dict create]
-  set front {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend front $net
-    }
-  }
-  while {[llength $front] > 0} {
-    set next {}
-    foreach net $front {
-      if {[dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
-          continue
-        }
-        if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} {
-          dict set registers [$inst getName] 1
-          continue
-        }
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
-            lappend next [$input getNet]
+        foreach other [$inst getITerms] {
+          if {[$other $leave] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+            lappend next [$other getNet]
           }
         }
       }

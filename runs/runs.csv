@@ -55,3 +55,5 @@ eco-xf,553ee4e,ECO stage (trial),-1.319,-10.912,-0.042,0,0,,rel-base-2's routed 
 eco-xg,c8575b5,ECO stage (trial),-0.540,-2.000,0.033,0,0,,rel-base-2's routed database; round 1 alone; rounds' incremental global routes without layer adjustments; router 3314 ... 0 then three antenna passes (48 4 0 diodes) to 0; clean and better than the start (-0.641)
 rel-base-3,2659374,sign-off (whole),-0.37077,-1.309,,0,0,1160800,make signoff-level FLOW_THREADS=14 from rel-base-2's routed stages; ECO kept round 2 of 3 (-1.319 -0.371 -0.385); SIGNOFF FAIL 25 passed; rebuilt failed (old views); slack clocks electrical goals open
 eco-xg-2,c8575b5,ECO stage (trial),-0.327,,0.024,0,0,,eco-xg's second round on its first; clean; worst slack from the extraction's own timing
+eco-xh,c57ed19,ECO stage (trial),0.0545,,0.0246,0,0,,eco-xg's second round then round 3 with useful skew on 16 registers; setup repair then found nothing but 3 pin swaps; 88 nets rerouted; router 661 99 67 0 then two antenna passes (6 and 2 diodes) to 0; extraction's own timing
+signoff-xh,c57ed19,sign-off (partial),0.054696,,0.02011,,,,eco-xh's round 3 filled and streamed by hand; slack met (fails only on the pending row left over); clocks open: port skew 0.54378 ns and 2 pins at 227.02 ps; electrical open: 2 pins at 2.598 ns
