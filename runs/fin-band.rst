@@ -53,4 +53,42 @@ east region     74.9%       79.5%
 
 The cells that left band M went mostly to the east region.
 
-RESULT_FIN_BAND
+Global routing (``logs/8_route_global.log``, 101 minutes for the whole
+make run)::
+
+  [INFO GRT-0101] Running extra iterations to remove overflow.
+  global route overflow 1
+  antenna repair left for a route without overflow (1)
+  route_ready 0
+  overflow 1, setup -1.866 ns against a limit of -0.300 ns
+
+With one overflowed edge left, the stage does not repair on the routed
+estimate (it repairs only without overflow), so its figures are those
+before repair:
+
+=====================================  ===============  ==============
+Figure (slow corner)                   rel-final        fin-band
+=====================================  ===============  ==============
+clock tree, repaired: setup WNS        -0.504 ns        -0.515 ns
+global route, before repair: setup     -2.380 ns        -1.866 ns
+global route, before repair: TNS       -253.8 ns        -419.7 ns
+overflow after the extra iterations    0                1
+global route, after repair: setup      -2.250 ns (86    not run (1
+                                       edges over)      edge over)
+=====================================  ===============  ==============
+
+The one overflowed edge lies at (1,555, 785) um, at the east end of the
+steering SRAM in band M, among the nets of its output buffers
+(``macro_out_*``). The worst path is now ``u_correlator.data_i`` into
+``low_i`` (-1.866 ns), through ``_055016_`` (``sg13g2_and2_1``), which
+drives 0.226 pF with 1.429 ns of slew that the skipped repair would have
+buffered; then the subtraction's products and the correlator's
+``coef_copy`` into ``high_q`` (-1.39 and -1.35 ns).
+
+What it showed: thinning band M took 0.51 ns off the worst slack before
+repair but raised the total (more endpoints a little worse, as the cells
+moved into the denser east region), and global routing still could not
+clear the band's last edge. The final revision was not routed further in
+this run; its routed figures remain those of run fin-second. Not tried:
+letting the stage repair with one overflowed edge, and moving the steering
+SRAM out of band M (the final revision may move its macros).

@@ -57,3 +57,4 @@ rel-base-3,2659374,sign-off (whole),-0.37077,-1.309,,0,0,1160800,make signoff-le
 eco-xg-2,c8575b5,ECO stage (trial),-0.327,,0.024,0,0,,eco-xg's second round on its first; clean; worst slack from the extraction's own timing
 eco-xh,c57ed19,ECO stage (trial),0.0545,,0.0246,0,0,,eco-xg's second round then round 3 with useful skew on 16 registers; setup repair then found nothing but 3 pin swaps; 88 nets rerouted; router 661 99 67 0 then two antenna passes (6 and 2 diodes) to 0; extraction's own timing
 signoff-xh,c57ed19,sign-off (partial),0.054696,,0.02011,,,,eco-xh's round 3 filled and streamed by hand; slack met (fails only on the pending row left over); clocks open: port skew 0.54378 ns and 2 pins at 227.02 ps; electrical open: 2 pins at 2.598 ns
+fin-band,d310e5a,global route,-1.866,-419.714,-1.531,1,,,final; band M density limit 80% at global placement; before repair (the stage repairs only without overflow); rel-final read -2.380 before repair; one edge over at the steering SRAM's east end
