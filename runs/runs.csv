@@ -58,3 +58,5 @@ eco-xg-2,c8575b5,ECO stage (trial),-0.327,,0.024,0,0,,eco-xg's second round on i
 eco-xh,c57ed19,ECO stage (trial),0.0545,,0.0246,0,0,,eco-xg's second round then round 3 with useful skew on 16 registers; setup repair then found nothing but 3 pin swaps; 88 nets rerouted; router 661 99 67 0 then two antenna passes (6 and 2 diodes) to 0; extraction's own timing
 signoff-xh,c57ed19,sign-off (partial),0.054696,,0.02011,,,,eco-xh's round 3 filled and streamed by hand; slack met (fails only on the pending row left over); clocks open: port skew 0.54378 ns and 2 pins at 227.02 ps; electrical open: 2 pins at 2.598 ns
 fin-band,d310e5a,global route,-1.866,-419.714,-1.531,1,,,final; band M density limit 80% at global placement; before repair (the stage repairs only without overflow); rel-final read -2.380 before repair; one edge over at the steering SRAM's east end
+rel-base-5,5eb0f26,ECO stage,0.0232,,0.0293,0,0,1161230,make gds views FLOW_THREADS=8 from rel-base-2's routed stages; useful skew on 29 then 1 then 1 registers; rounds -0.130 -0.091 +0.023; kept round 3; router and antenna clean
+signoff-rel-base-5,c159838,sign-off (whole),0.023296,,0.020076,,,1161230,recorded with --record; SIGNOFF OPEN 26 passed; open clocks (port skew 0.53308 ns; 2 pins 180.49 ps) electrical (2 pins 2.638 ns) goals (die area); own clock check fails (0.803 ns skew; 2 SRAM pins 1 ps late)

@@ -14,7 +14,7 @@ and pin list.
 
 ![Routed layout](doc/figures/routed.png)
 
-The routed picture shows the base revision of run r6a (commit de99dc2, drawn by `flow/routed_image.py`): eight
+The routed picture shows the base revision of run rel-base-5 (commit c159838, drawn by `flow/routed_image.py`): eight
 512x32 CIR SRAMs (blue) in two columns of four rows facing each other across channels C1 and C2, the 64x64 steering
 SRAM in band M, the east region with the lanes, winner and record FIFO, the vertical TopMetal1 supply straps, and the
 empty keep-out at the south-east corner.
@@ -31,25 +31,31 @@ split between the banks and the lanes whose results it takes. No unit is guided 
 
 Release 1.0 has not been made. Neither revision is signed off, and `signoff run --release` was not run.
 
-- Base revision: run rel-base-3 (`make RUN=pex_base FLOW_THREADS=14 signoff-level` at commit 2659374, restarted at
-  the ECO stage from run rel-base-2's routed stages) took it through three ECO rounds, kept the best (round 2), and
-  made a whole sign-off run: SIGNOFF FAIL with 25 checks passed. Routing, parasitics (every net routed), antenna, DRC,
-  LVS, IR, rtl, gatesim and mutants pass; setup is -0.371 ns on 10 endpoints, 3 clock pins see 215.8 ps of slew,
-  clk_core's port-register skew is 0.540 ns, 2 data pins miss slew, and `rebuilt` failed because the committed
-  Liberty views were still r6a's (commit 90ee29e now holds rel-base-3's). See runs/rel-base-3.rst. The run was not
-  made with `--record`. Commit c8575b5 changed the ECO rounds' global routing after it (trial eco-xg: -0.327 ns
-  after two rounds, without a sign-off run), so main's `make signoff` does not repeat rel-base-3 exactly.
+- Base revision: run rel-base-5 took it through the ECO stage with useful skew (commit 5eb0f26, restarted at the ECO
+  stage from run rel-base-2's routed stages in a clone), wrote and committed its views (commit c159838), and made a
+  whole sign-off run with `--record` (runs/signoff.csv): SIGNOFF OPEN with 26 checks passed. Setup is met at
+  sign-off for the first time (+0.0233 ns) and hold in both modes at every corner (+0.0201 ns); slack, routing,
+  parasitics (every net routed), antenna, DRC (69 minutes), LVS, IR, rtl, gatesim, mutants, equiv, crossings,
+  exceptions and rebuilt pass. Open: 2 clock pins see up to 180.5 ps of slew at the typical corner and clk_core's
+  port-register skew is 0.533 ns (limit 0.5); 2 data pins miss the slew limit (2.638 ns for 2.507); and the
+  die-area goal, whose locked range misstates the outline (pending). Of the own scripts, the floorplan and scan
+  check, the scan shift and the reset simulation pass; the clock check fails (register skew 0.803 ns against 0.30
+  aimed at, and two SRAM clock pins 1 ps late). See runs/rel-base-5.rst and runs/useful-skew.rst.
 - Final revision: routed (run fin-second) and taken through one whole sign-off run (commit 98a50a8): SIGNOFF FAIL
   with 23 checks passed. Its pins and outline are proved equal to the base's (`[frozen]`), DRC, LVS and IR pass. Its
   ECO stage did not converge in two attempts (fin-second, fin-third); a third, which routes every net again, was
   lost unfinished with the machine (runs/eco-rounds.rst). Its netlist has changed since (commit 059aa40, so that
   the `rtl` check pairs `acc_q`'s registers right), and the new netlist's first layout reached global routing with
   86 edges of overflow and -2.250 ns (run rel-final), where the earlier netlist had none; `make signoff` would route
-  it despite the gate and has not been run on it. Its mutants check passes, with 26 of 30 caught
-  (runs/signoff-mut.rst).
+  it despite the gate and has not been run on it. Run fin-band (commit d310e5a) thinned band M at global placement
+  for the final revision: -1.866 ns before repair at global routing, with one overflowed edge left, so the stage did
+  not repair and the layout was not routed further (runs/fin-band.rst). Its mutants check passes, with 26 of 30
+  caught (runs/signoff-mut.rst).
 - One `make signoff` from a clean checkout for both levels has not been completed: rel-base-2 took about three
-  hours from synthesis to the end of detailed routing on 14 threads beside other jobs, the ECO stage's round takes
-  up to an hour, and a whole sign-off run adds about an hour and a half.
+  hours from synthesis to the end of detailed routing on 14 threads beside other jobs, the ECO stage took 108
+  minutes for three rounds in rel-base-5 on 8 threads, and a whole sign-off run adds about an hour and a quarter.
+  Main's ECO script after rel-base-5 differs from commit 5eb0f26 in form only (commit 41d5c8a: the port registers
+  found by one procedure for both directions, the same 282 registers on trial eco-xh's database).
 
 ## Targets and results
 
@@ -57,23 +63,23 @@ Figures are from the slow corner (1.08 V, 125 C) with 5% OCV unless a row says o
 
 | Target | Requirement | Base revision (pex_base) | Final revision (pex_final) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed; slack, clocks, electrical open; rebuilt failed on the old views, since updated; the die-area goal fails on a locked range that misstates the outline (pending) (run rel-base-3, commit 2659374) | SIGNOFF FAIL: 23 checks passed; slack open; clocks, antenna, electrical, mutants, rtl and goals fail (run fin-second, commit 98a50a8) |
-| Setup, clk_core | >= 0 | -0.371 ns, 10 of 15,119 endpoints, TNS -1.309 ns (rel-base-3); -0.466 ns on 40 in signoff-r6a; -0.327 ns in trial eco-xg at commit c8575b5 (flow's extraction, no sign-off run) | -1.294 ns, without the ECO stage (fin-second) |
-| Hold, both corners, both modes | >= 0 | met (rel-base-3, signoff-r6a) | -0.282 ns shift slow, -0.127 ns fast, without the ECO stage (fin-second) |
-| Clock-pin slew, typical corner | 150 ps | 215.8 ps on 3 of 7,305 pins; clk_core port-register skew 0.540 ns on 2 (limit 0.5) (rel-base-3) | 573.8 ps on 54 of 8,049 pins (fin-second) |
-| Static IR drop | 3% per rail | pass, fed at the crossings of an assumed chip TopMetal2 grid (rel-base-3); 0.08% on VDD, 0.06% on VSS in signoff-r6a | pass, same feed (fin-second) |
-| DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (rel-base-3) | clean (fin-second) |
-| Antennas | none | none (rel-base-3) | 1 net, ratio 289.8 (fin-second) |
-| Path turnaround (cycles per path - 16384 / lanes) | at most 100 base, 116 final | 65.7 (5,527 cycles, 3 lanes; bench, signoff-r6a) | 80.7 (5,542 cycles, 3 lanes; bench of level pex_final at commit c28a484) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN with 26 checks passed; clocks and electrical open; the die-area goal fails on a locked range that misstates the outline (pending) (run rel-base-5, commit c159838, recorded) | SIGNOFF FAIL: 23 checks passed; slack open; clocks, antenna, electrical, mutants, rtl and goals fail (run fin-second, commit 98a50a8) |
+| Setup, clk_core | >= 0 | +0.0233 ns, met (rel-base-5, after 31 registers given useful skew); -0.371 ns on 10 endpoints in rel-base-3 | -1.294 ns, without the ECO stage (fin-second) |
+| Hold, both corners, both modes | >= 0 | met, +0.0201 ns (rel-base-5) | -0.282 ns shift slow, -0.127 ns fast, without the ECO stage (fin-second) |
+| Clock-pin slew, typical corner | 150 ps | 180.5 ps on 2 of 7,305 pins; clk_core port-register skew 0.533 ns on 2 (limit 0.5) (rel-base-5) | 573.8 ps on 54 of 8,049 pins (fin-second) |
+| Static IR drop | 3% per rail | pass, fed at the crossings of an assumed chip TopMetal2 grid (rel-base-5) | pass, same feed (fin-second) |
+| DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (rel-base-5) | clean (fin-second) |
+| Antennas | none | none (rel-base-5) | 1 net, ratio 289.8 (fin-second) |
+| Path turnaround (cycles per path - 16384 / lanes) | at most 100 base, 116 final | 65.7 (5,527 cycles, 3 lanes; bench, rel-base-5) | 80.7 (5,542 cycles, 3 lanes; bench of level pex_final at commit c28a484) |
 | Beamscan lanes | 3 to 6 | 3 | 3 |
 | Cells (synthesis, without ABC buffers) | about 30,500 base, 33,000 final | 52,515 | 57,026 (+8.6%) |
 | Starting utilization | 48% base, about 52% final | 48.79% (`make check-floorplan`, r6a) | 53.14% (`make check-floorplan`, fin-first) |
 | Outline | 3:2, fixed at RTL freeze | 2,343.36 x 1,562.24 um | the same; pins and outline proved equal to the base's by `[frozen]` (fin-second) |
-| Scan shift, all eight chains | passes | passes (`make check-scan-shift`, r6a and r6d) | passes (fin-second) |
-| No unknown control output after reset | passes | passes (`make check-reset-x`, r6a and r6d) | passes (fin-second) |
-| Clock skew over the registers (own check) | 0.30 ns aimed at | 0.747 ns (r6a), 0.752 ns (r6d) at the slow corner (`make check-clocks`) | 0.796 ns; three u_bank[0] SRAM clock pins up to 0.143 ns late (fin-second) |
+| Scan shift, all eight chains | passes | passes (`make check-scan-shift`, rel-base-5) | passes (fin-second) |
+| No unknown control output after reset | passes | passes (`make check-reset-x`, rel-base-5) | passes (fin-second) |
+| Clock skew over the registers (own check) | 0.30 ns aimed at | 0.803 ns at the slow corner (`make check-clocks`, rel-base-5), which fails the check; two `u_bank[0].u_ram[1]` SRAM clock pins 1 ps late against their capture registers | 0.796 ns; three u_bank[0] SRAM clock pins up to 0.143 ns late (fin-second) |
 
-Runs are recorded in `runs/` (rel-base-3.rst, eco-apart.rst, rel-base-2.rst, route-r6a.rst, eco-trials.rst, eco-rounds.rst, rel-base.rst, rel-final.rst,
+Runs are recorded in `runs/` (rel-base-5.rst, useful-skew.rst, fin-band.rst, rel-base-3.rst, eco-apart.rst, rel-base-2.rst, route-r6a.rst, eco-trials.rst, eco-rounds.rst, rel-base.rst, rel-final.rst,
 fin-first.rst, fin-second.rst, closure-trials.rst and the table runs.csv).
 
 ## Status
@@ -92,7 +98,11 @@ Closed:
   final, which pass under the sign-off tool. Coverage and mutants pass for the base (mutant 109, the lane clock enable,
   is now killed by case first_step) and for the final (mutant 10, bit 8 of a FIFO entry, by case subbin_ones).
 - The flow from synthesis to GDS with an ECO stage on the routed database (`flow/`). Its extraction and Liberty are
-  those of sign-off, so its slack equals sign-off's (-0.466 ns from both on run r6a).
+  those of sign-off, so its slack equals sign-off's (+0.0232 ns from the flow and +0.0233 ns from sign-off on run
+  rel-base-5).
+- Setup and hold of the base revision at sign-off (run rel-base-5). Each ECO round delays the clock of failing
+  endpoint registers whose launched paths and D-pin hold can give up the delay (useful skew, port registers left
+  alone), ahead of setup repair; every register so treated is listed with its cell and slacks in runs/rel-base-5.rst.
 - On run r6a, sign-off passes hold in both modes at every corner, the electrical checks (steering SRAM outputs
   buffered at their pins, every port buffered), antennas, crossings and exceptions.
 - The project's own scripts, each with a self-test on damaged inputs: the floorplan and scan check, the clock check
@@ -102,15 +112,13 @@ Closed:
 
 Open:
 
-- Setup of the base revision: -0.371 ns on 10 endpoints in run rel-base-3's whole sign-off run. The ECO stage now
-  routes every touched net (each is made again so that the incremental route gives it guides), accepts guides that
-  the antenna repair flags as congested (commit 553ee4e, which ended DRT-0352), and keeps its best clean round
-  (commit 2659374: rel-base-3's round 1 read -1.319 ns after a touched net detoured 1.7 mm to the west edge, round 2
-  -0.371, round 3 -0.385). Commit c8575b5 drops the layer adjustments from the rounds' global routes, which trial
-  eco-xg found to cause that detour (-0.540 then -0.327 ns); it has had no sign-off run. The worst paths end in
-  the correlator (`low_i[3][19]`, `acc_i[3][27]`) on nets that cross the SRAM rows; no region guides the correlator.
-- Data slew after the last ECO round: 2 pins at 2.796 ns (at most 2.507, `u_correlator.buffer_i[1][96]`) in
-  rel-base-3; the round's antenna diodes and reroutes come after its slew repair.
+- Electrical and clock-pin slew of the base: `u_correlator.lane_corr_q[32]` sits at (1351, 410) um, across an SRAM
+  row from its D driver and its leaf clock buffer (y 671 and 690 um); its D net (0.20 pF) misses the slew limit
+  (2.638 ns for 2.507) and its clock pin sees 180.5 ps at the typical corner (run rel-base-5). The last ECO round
+  routes after its own slew repair, and the rounds' step for far clock pins did not give that pin a buffer (why was
+  not examined). Registers separated from their logic by an SRAM row are the cause; no region guides the correlator.
+- Port-register skew of clk_core: 0.533 ns (limit 0.5) on `u_ingress.config_value[5]` and one more, behind upper
+  tree buffers near the west edge that drive about 0.35 pF each (rel-base-5); the designed clock trunk is not built.
 - Routing after the ECO round (closed in run rel-base-3, whose three rounds left no marker and whose sign-off
   routing check passes; kept here for its history): run rel-base's round left 15 Metal5 shorts of `net37639` to the bank macro grid's
   straps over `u_bank[3].u_ram[0]`, and trial r6e 5. Trials eco-xa and eco-xb on rel-base's routed database
@@ -139,8 +147,10 @@ Open:
 - The ECO stage's chain removal takes out nearly every buffer that setup repair inserts (121 of 131 in rel-base,
   117 of 117 in r6f), because it removes any rebuffer cell that a buffer drives through a net of one load, not only
   chains of them; setup repair is then in effect sizing only.
-- Clock skew over the registers is 0.75 to 0.80 ns against 0.30 ns aimed at; the trunk that the plan asks for is not
-  built. Clock-pin slew misses remain on 2 base pins (r6d) and 54 final pins (no ECO stage).
+- Clock skew over the registers is 0.803 ns against 0.30 ns aimed at (rel-base-5, the useful skew of 31 registers
+  included), and two `u_bank[0].u_ram[1]` SRAM clock pins arrive 1 ps after their capture registers; the own clock
+  check fails on both. The trunk that the plan asks for is not built. The final revision has 54 clock-pin slew
+  misses (fin-second, no ECO stage).
 - The final revision: its ECO stage, whose detailed routing did not converge in two attempts (a third was lost); its
   new netlist (commit 059aa40) reaches global routing with 86 edges of overflow and -2.250 ns (run rel-final), cause
   not examined; its `rtl` check, which passes on that netlist after synthesis but has not run on a layout of it; the
@@ -148,9 +158,10 @@ Open:
   utilization of 63.52% (at most 62%).
 - The flow's own session times the reset pins through the test-mode bypass against the functional 8 ns bound (see
   runs/route-r6a.rst).
-- `make ci` took 18.0 minutes in CI at the last landing (1,078 s). A rehearsal of `.ci/run` on a clean clone with an
-  empty HOME at commit 2659374 passed in 27.1 minutes (1,626 s) beside the ECO stage and an ECO trial on the same
-  machine; the commits after it change only the ECO scripts, views and records, which `make ci` does not run.
+- `make ci` took 27.5 minutes in CI at the last landing (1,647 s). A rehearsal of `.ci/run` on a clean clone with an
+  empty HOME at commit 41d5c8a passed in 23.9 minutes (1,431 s) beside the base's sign-off run on the same machine;
+  the commits after it change only records, views, the pending list and the README, which `make ci` does not run.
+  The aim of 20 minutes is not met.
 
 Every miss of the base revision stands in `signoff/pending` with its figure and cause. Under the project's own key
 `clock_check` stands the clock check's skew target.
