@@ -186,6 +186,16 @@ latency of its own for the block. Balance the chip's clock tree so that the
 estimator's and the host's registers see their clock at about the block's
 mean insertion delay after the block's clock pin.
 
+Inside the block, 31 registers of ``clk_core`` (the correlator's
+``low_i[3][19]``, ``acc_i[3][27]`` and ``acc_i[1][27]``, 9 bits of lane 2's
+``z_i``, 17 of the winner's best-path registers and two of the subtraction's)
+take their clock through a buffer or delay cell of their own, up to about
+0.5 ns later than their neighbours: useful skew that the ECO stage added
+where their setup missed and the paths that they launch had the slack (run
+rel-base-5; runs/rel-base-5.rst lists each with its slacks). None of them is
+a port register, so the port budgets and the views' port arcs do not depend
+on it.
+
 Both resets are active low. Each is asserted asynchronously and released in
 its own domain two edges of that domain's clock after the pin rises. The
 resets need no order between them. Even a short pulse on either pin clears

@@ -119,6 +119,7 @@ Open:
   not examined). Registers separated from their logic by an SRAM row are the cause; no region guides the correlator.
 - Port-register skew of clk_core: 0.533 ns (limit 0.5) on `u_ingress.config_value[5]` and one more, behind upper
   tree buffers near the west edge that drive about 0.35 pF each (rel-base-5); the designed clock trunk is not built.
+  The ECO stage's useful skew leaves port registers alone, and no ECO step touches the tree's upper levels.
 - Routing after the ECO round (closed in run rel-base-3, whose three rounds left no marker and whose sign-off
   routing check passes; kept here for its history): run rel-base's round left 15 Metal5 shorts of `net37639` to the bank macro grid's
   straps over `u_bank[3].u_ram[0]`, and trial r6e 5. Trials eco-xa and eco-xb on rel-base's routed database
@@ -152,8 +153,9 @@ Open:
   check fails on both. The trunk that the plan asks for is not built. The final revision has 54 clock-pin slew
   misses (fin-second, no ECO stage).
 - The final revision: its ECO stage, whose detailed routing did not converge in two attempts (a third was lost); its
-  new netlist (commit 059aa40) reaches global routing with 86 edges of overflow and -2.250 ns (run rel-final), cause
-  not examined; its `rtl` check, which passes on that netlist after synthesis but has not run on a layout of it; the
+  new netlist (commit 059aa40) reaches global routing with 86 edges of overflow and -2.250 ns (run rel-final), where
+  band M was packed to 78-80% and the worst path's net detoured about 3 mm; with band M thinned (run fin-band) it
+  reads -1.866 ns before repair with one edge still over, so it was not repaired or routed; its `rtl` check, which passes on that netlist after synthesis but has not run on a layout of it; the
   refinement's timing (DR-32, about 35 cells of logic from `u_refine.azimuth_first` to `partial`); its placed
   utilization of 63.52% (at most 62%).
 - The flow's own session times the reset pins through the test-mode bypass against the functional 8 ns bound (see
