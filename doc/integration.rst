@@ -165,19 +165,20 @@ Clocks and resets
      - 124.8 MHz (8.0128 ns)
      - 25 MHz (40 ns)
      - 250 ps
-     - 2.06 to 3.12 ns, 0.90 to 1.42 ns
+     - 2.20 to 3.02 ns, 1.01 to 1.40 ns
    * - ``clk_host``
      - 50 MHz (20 ns)
      - 25 MHz (40 ns)
      - 500 ps
-     - 1.09 to 1.44 ns, 0.48 to 0.63 ns
+     - 0.76 to 1.17 ns, 0.36 to 0.56 ns
 
 Hold uncertainty is 50 ps on both clocks. The two clocks are asynchronous to
 each other, and they meet inside the block only at the record FIFO and the
 reset requests. ``clk_core`` is the 499.2 MHz chip rate divided by four. The ingress
 budgets below count against the block's own ``clk_core``, so the channel
 estimator must be clocked by the same divided clock or a known phase of it.
-The insertion delays are the clock-tree arcs of the Liberty views.
+The insertion delays are the clock-tree arcs of the base's Liberty views
+(functional mode), as run rel-base-5 wrote them.
 
 The port budgets in the constraints count from the mean clock arrival at the
 block's registers, not from the clock pin. The Liberty views contain the
