@@ -6,7 +6,7 @@ Setup
 
 A clone whose build folder held run rel-base-2's stages up to detailed
 routing (``2_floorplan`` to ``9_route``), checked out at commit 5eb0f26,
-then ``/var/cache``'s script ``rel-base-5.sh``:
+then a shell script (not committed) that ran, in order:
 
 1. ``make RUN=pex_base FLOW_THREADS=8 ROUTE_DESPITE_GLOBAL=1 gds views``;
 2. ``make RUN=pex_base views-update`` and a commit of the rebuilt views in
