@@ -90,7 +90,7 @@ them as commit c159838, on top of its pending-list commit bbb7bdb. Both
 commits are merged into main.
 
 Whole sign-off run (``signoff run signoff/pex_base.toml -j 8 --record``, 17:54 to 19:12)
----------------------------------------------------------------------------------------
+----------------------------------------------------------------------------------------
 
 ::
 
@@ -114,19 +114,19 @@ Whole sign-off run (``signoff run signoff/pex_base.toml -j 8 --record``, 17:54 t
 The command wrote its figures to ``runs/signoff.csv`` (committed with
 this record). ``lock`` had nothing to compare in the clone.
 
-==================================  ===============  ===============
-Figure (sign-off)                   rel-base-3       rel-base-5
-==================================  ===============  ===============
-verdict                             FAIL, 25 passed  OPEN, 26 passed
-setup WNS, slow corner (ns)         -0.37077         +0.023296
-failing setup endpoints             10               0
-hold WNS (ns)                       met              +0.020076
-clock-pin slew, typical (ps)        215.78 (3 pins)  180.49 (2 pins)
-clk_core port-register skew (ns)    0.54044          0.53308
-data-pin slew, slow (ns)            2.796 (2 pins)   2.638 (2 pins)
-rebuilt                             FAIL (old views) PASS
-power (mW)                          not recorded     91.777
-==================================  ===============  ===============
+==================================  ================  ================
+Figure (sign-off)                   rel-base-3        rel-base-5
+==================================  ================  ================
+verdict                             FAIL, 25 passed   OPEN, 26 passed
+setup WNS, slow corner (ns)         -0.37077          +0.023296
+failing setup endpoints             10                0
+hold WNS (ns)                       met               +0.020076
+clock-pin slew, typical (ps)        215.78 (3 pins)   180.49 (2 pins)
+clk_core port-register skew (ns)    0.54044           0.53308
+data-pin slew, slow (ns)            2.796 (2 pins)    2.638 (2 pins)
+rebuilt                             FAIL (old views)  PASS
+power (mW)                          not recorded      91.777
+==================================  ================  ================
 
 The remaining electrical miss and one of the two clock-slew pins are the
 same register, ``u_correlator.lane_corr_q[32]`` at (1351, 410) um, across

@@ -57,17 +57,14 @@ Harness tests (the step alone, no routing)
 In the flow's session on a database and its SPEF files, the step alone,
 then the timer's figures (no setup repair, no routing):
 
-====================================  ================  ==========================
-Database                              before            after the step
-====================================  ================  ==========================
-eco-xg round 2 (first version)        -0.327 ns         +0.002 ns, TNS 0, 16 registers
-rel-base-2's 9_route (first version)  -0.641 ns         27 registers, six of them
-                                                        ``u_ingress.config_value``
-rel-base-2's 9_route (timing queries  -0.641 ns         -12.823 ns, TNS -59,263 ns
-for port registers)                                     (timer left wrong)
-rel-base-2's 9_route (port registers  -0.641 ns         -0.657 ns, TNS -5.823 ns,
-found on the netlist, commit 5eb0f26)                   24 registers, 5 left alone
-====================================  ================  ==========================
+============================================================================  =========  ====================================================
+Database                                                                      before     after the step
+============================================================================  =========  ====================================================
+eco-xg round 2 (first version)                                                -0.327 ns  +0.002 ns, TNS 0, 16 registers
+rel-base-2's 9_route (first version, in run rel-base-5's first start)          -0.641 ns  27 or more registers, six ``config_value``
+rel-base-2's 9_route (timing queries for port registers)                      -0.641 ns  -12.823 ns, TNS -59,263 ns (timer left wrong)
+rel-base-2's 9_route (port registers found on the netlist, commit 5eb0f26)    -0.641 ns  -0.657 ns, TNS -5.823 ns, 24 registers, 5 left alone
+============================================================================  =========  ====================================================
 
 On eco-xg's round 2 the 16 clock pins read 38 to 61 ps of slew on the
 estimate, and every D pin kept at least 0.149 ns of hold. The cells chosen
