@@ -61,7 +61,7 @@ then the timer's figures (no setup repair, no routing):
 Database                                                                      before     after the step
 ============================================================================  =========  ====================================================
 eco-xg round 2 (first version)                                                -0.327 ns  +0.002 ns, TNS 0, 16 registers
-rel-base-2's 9_route (first version, in run rel-base-5's first start)          -0.641 ns  27 or more registers, six ``config_value``
+rel-base-2's 9_route (first version, run rel-base-5's first start)            -0.641 ns  27 or more registers, six ``config_value``
 rel-base-2's 9_route (timing queries for port registers)                      -0.641 ns  -12.823 ns, TNS -59,263 ns (timer left wrong)
 rel-base-2's 9_route (port registers found on the netlist, commit 5eb0f26)    -0.641 ns  -0.657 ns, TNS -5.823 ns, 24 registers, 5 left alone
 ============================================================================  =========  ====================================================
