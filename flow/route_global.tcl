@@ -38,8 +38,10 @@ report_timing_stage 8_route_global_before_repair
 # Repair on the routed estimate, then route the changed nets again. The incremental routes keep a congested
 # result too: on the final revision's netlist of commit 059aa40 the first of them stopped the stage with GRT-0232
 # after repair_design's 145 buffers (run rel-final); the overflow is then reported and the detailed routing gate
-# decides
-if {$grt_repair_timing && $overflow == 0} {
+# decides. A few overflowed edges left by the first route do not hold the repair back: run fin-band's first route
+# left 1 edge, beside the steering SRAM's output buffers, and skipped the repair of a -1.866 ns estimate
+set grt_repair_overflow_limit 10
+if {$grt_repair_timing && $overflow <= $grt_repair_overflow_limit} {
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   global_route -start_incremental
   detailed_placement
