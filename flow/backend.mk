@@ -25,7 +25,7 @@ $(OUT)/route_global.stamp: $(OUT)/cts.stamp FORCE
 $(OUT)/route.stamp: $(OUT)/route_global.stamp FORCE
 	$(call stamp,$@,$(BACKEND_COMMON) flow/route_detail.tcl,$(ROUTE_DESPITE_GLOBAL),$<)
 $(OUT)/eco.stamp: $(OUT)/route.stamp FORCE
-	$(call stamp,$@,$(BACKEND_COMMON) flow/eco.tcl flow/eco_round.tcl flow/extract.tcl,$(ECO_ROUNDS),$<)
+	$(call stamp,$@,$(BACKEND_COMMON) flow/eco.tcl flow/eco_round.tcl flow/extract.tcl flow/electrical.tcl,$(ECO_ROUNDS),$<)
 $(OUT)/finish.stamp: $(OUT)/eco.stamp FORCE
 	$(call stamp,$@,$(BACKEND_COMMON) flow/finish.tcl,,$<)
 $(OUT)/gds.stamp: $(OUT)/finish.stamp FORCE

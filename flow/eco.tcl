@@ -31,6 +31,32 @@ proc run_child {script log environment} {
   }
 }
 
+# The electrical misses of an extracted stage, as flow/extract.tcl counted them: data pins and register clock pins
+proc extracted_misses {stage} {
+  global out
+  if {![file exists $out/$stage.electrical]} {
+    error "extraction wrote no $out/$stage.electrical"
+  }
+  set total 0
+  foreach {name value} [exec cat $out/$stage.electrical] {
+    if {![string is integer -strict $value]} {
+      error "$out/$stage.electrical: $name has no count ($value)"
+    }
+    incr total $value
+  }
+  return $total
+}
+
+# Tell whether a round's result is better than the best so far: by slack while either misses timing; where both
+# meet it, by fewer electrical misses, then by slack. Run rel-base-5's third round met timing with 4 electrical
+# misses, and a round that clears them at a little less slack is the one to sign off.
+proc better_round {slack misses best_slack best_misses} {
+  if {$slack >= 0 && $best_slack >= 0 && $misses != $best_misses} {
+    return [expr {$misses < $best_misses}]
+  }
+  return [expr {$slack > $best_slack}]
+}
+
 # Extract a saved database to one SPEF for each corner, named after the stage
 proc extract_saved {database stage} {
   global out corners
@@ -82,8 +108,9 @@ set best $last
 set best_spef $last_spef
 set best_drc $last_drc
 set best_slack [extracted_slack $last_spef]
+set best_misses [extracted_misses $last_spef]
 set best_overflow $overflow
-puts "eco: $last reads a worst slack of $best_slack ns"
+puts "eco: $last reads a worst slack of $best_slack ns and $best_misses electrical misses"
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   file delete $out/9_eco_round_$round.met $out/9_eco_round_$round.odb
   puts "eco: round $round from $last"
@@ -120,12 +147,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set last_spef 9_eco_round_$round
   set last_drc $out/reports/9_eco_round_${round}_drc.rpt
   set slack [extracted_slack $last_spef]
-  puts "eco: round $round reads a worst slack of $slack ns against $best_slack ns in $best"
-  if {$slack > $best_slack} {
+  set misses [extracted_misses $last_spef]
+  puts "eco: round $round reads a worst slack of $slack ns and $misses electrical misses against $best_slack ns\
+    and $best_misses in $best"
+  if {[better_round $slack $misses $best_slack $best_misses]} {
     set best $last
     set best_spef $last_spef
     set best_drc $last_drc
     set best_slack $slack
+    set best_misses $misses
     set best_overflow $overflow
   }
 }
@@ -133,7 +163,7 @@ set last $best
 set last_spef $best_spef
 set last_drc $best_drc
 set overflow $best_overflow
-puts "eco: the stage keeps $best, worst slack $best_slack ns"
+puts "eco: the stage keeps $best, worst slack $best_slack ns, $best_misses electrical misses"
 
 # The stage's database and parasitics are those of its best clean round, or the routing stage's
 file copy -force $out/$last.odb $out/9_eco.odb.tmp

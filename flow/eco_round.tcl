@@ -4,6 +4,7 @@
 source flow/common.tcl
 source flow/backend_settings.tcl
 source flow/backend_common.tcl
+source flow/electrical.tcl
 set_thread_count $backend_threads
 set ::clock_tree_built 1
 set round $::env(ECO_ROUND)
@@ -40,6 +41,12 @@ set eco_skew_clock_slew 0.150
 # drove 393 fF across the SRAM after routing and failed sign-off's electrical check, and setup ended at -0.571 ns
 # against run r6d's -0.323 ns without a move
 set eco_relocate_registers 0
+# A resized cell that legalization moves farther than this (um) from its place goes back to its old master and place:
+# in run rel-base-5's third round, setup repair sized u_correlator.lane_corr_q[32] up to sg13g2_sdfrbpq_2, and the
+# legalizer, with every unchanged cell held, found room for it only 266 um away, across u_bank[1].u_ram[1] from its
+# D driver and its leaf clock buffer; sign-off then read 2.638 ns of slew at its D pin (limit 2.507) and 180.5 ps
+# at its clock pin (limit 150)
+set eco_max_displacement 30.0
 
 # Registers that a port reaches through combinational cells alone: at the D pin from an input port, or from the
 # Q pin to an output port. Found on the netlist, since timing queries with -from and -to left the timer's worst
@@ -278,6 +285,142 @@ proc buffer_far_clock_sinks {prefix buffer_name reach group_limit} {
   return $count
 }
 
+# Tell whether a point lies inside a macro
+proc inside_macro {x y} {
+  macro_between $x $y $x $y
+  foreach box $::macro_boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Move clock buffers that stand across an SRAM from every one of their loads to their loads, where another load of
+# the net that drives them already lies on the loads' side. In run rel-base-5, clkbuf_7_4_0_clk_core_regs stood at
+# (346, 665) um, just above u_bank[0].u_ram[1], while its four leaf buffers stood in the channel below that SRAM at
+# (120 to 182, 265 to 344) um: its net went round the SRAM (0.33 pF, 0.57 ns of slew at the leaves at the slow
+# corner), and the port registers behind those leaves were clocked 0.533 ns after the port registers' mean
+# (sign-off's limit 0.5 ns, u_ingress.config_value[5] the worst). The net that drives it already reaches that
+# channel for two other loads (clkbuf_7_6_0 and clkbuf_7_7_0), so the move takes one SRAM crossing out of the tree.
+# Each buffer goes to its loads' centre, and the legalizer finds it a place. Returns each moved buffer with the
+# place that it was given.
+proc relocate_crossing_clock_buffers {} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL" ||
+        [[$input getNet] getSigType] ne "CLOCK" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [pin_location $output] buffer_x buffer_y
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set crossing 1
+    foreach iterm $loads {
+      lassign [pin_location $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+      if {![macro_between $buffer_x $buffer_y $x $y]} {
+        set crossing 0
+      }
+    }
+    if {!$crossing} {
+      continue
+    }
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    if {[inside_macro $centre_x $centre_y]} {
+      continue
+    }
+    set sibling ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq [$inst getName]} {
+        continue
+      }
+      lassign [pin_location $iterm] x y
+      if {![macro_between $x $y $centre_x $centre_y]} {
+        set sibling [[$iterm getInst] getName]
+      }
+    }
+    if {$sibling eq ""} {
+      continue
+    }
+    set old [$inst getLocation]
+    $inst setLocation $centre_x $centre_y
+    lappend moved [list [$inst getName] $centre_x $centre_y]
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "moved clock buffer %s from (%.1f, %.1f) to its %d loads at (%.1f, %.1f) um, beside %s" \
+            [$inst getName] [expr {[lindex $old 0] / double($dbu)}] [expr {[lindex $old 1] / double($dbu)}] \
+            [llength $loads] [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] $sibling]
+  }
+  return $moved
+}
+
+# Legalize the new, resized and moved cells, every other cell held where it is. A resized cell that the legalizer
+# takes farther than limit (um) from its place goes back to its old master and place, and the legalizer runs again
+# with it held; new cells and moved clock buffers so displaced are reported. before holds each cell's master and
+# place from the start of the round.
+proc legalize_changed_cells {before limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set unchanged {}
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set changed $name [$inst getLocation]
+    }
+  }
+  detailed_placement
+  set reverted {}
+  dict for {name place} $changed {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])) / double($dbu)}]
+    if {$distance <= $limit} {
+      continue
+    }
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lassign [dict get $before $name] master old_x old_y
+      puts [format "legalization took resized %s %.1f um away: back to %s at its place" $name $distance $master]
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setLocation $old_x $old_y
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+      lappend reverted $name
+    } else {
+      puts [format "legalization took %s %.1f um from where it was put" $name $distance]
+    }
+  }
+  if {[llength $reverted] > 0} {
+    detailed_placement
+  }
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return $reverted
+}
+
 # Move each failing endpoint register that sits across an SRAM from the cell driving its D pin to that cell, where
 # the paths that it launches have the slack to take the detour instead. In run r6d the three worst paths
 # (u_correlator.low_i and acc_i, -0.32 to -0.27 ns) each ended on a register placed in band M whose D logic sat
@@ -435,6 +578,7 @@ proc eco_round {round setup_margin spef_stage} {
   if {$::eco_relocate_registers} {
     puts "round $round: [relocate_separated_registers $eco_relocation_margin] registers moved across an SRAM"
   }
+  puts "round $round: [llength [relocate_crossing_clock_buffers]] clock buffers moved to loads across an SRAM"
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   # After repair_design, whose legalizer insert_buffer needs: without it, insert_buffer stopped with a floating
   # point exception in dpl::Opendp::pointOffMacro
@@ -458,21 +602,9 @@ proc eco_round {round setup_margin spef_stage} {
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
   global_route -start_incremental
 
-  # Legalize only new and resized cells: every other cell stays where it is
-  set unchanged {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend unchanged $inst
-    }
-  }
-  detailed_placement
-  foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  # Legalize only new, resized and moved cells: every other cell stays where it is
+  set reverted [legalize_changed_cells $before $::eco_max_displacement]
+  puts "round $round: [llength $reverted] resized cells back to their old master and place"
 
   # Take up the wires of every net with a new, resized or moved cell or with other pins than before (pin swaps and
   # buffers), so that the router connects them again. A net whose pins were swapped kept wires that ended at the
@@ -566,14 +698,18 @@ report_timing_stage $spef_stage
 write_stage_summary $spef_stage
 set setup [worst_slack -corner slow -max]
 set hold [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
-if {$round > 1 && $setup >= 0 && $hold >= 0} {
-  puts "eco: timing met after [expr {$round - 1}] rounds (setup $setup ns, hold $hold ns)"
+# Met only with no electrical miss either (flow/electrical.tcl): run rel-base-5's third round met timing with two
+# data pins and two register clock pins over sign-off's limits, on a register that the round's legalization had moved
+lassign [electrical_misses] data_misses clock_misses
+if {$round > 1 && $setup >= 0 && $hold >= 0 && $data_misses == 0 && $clock_misses == 0} {
+  puts "eco: timing and electrical checks met after [expr {$round - 1}] rounds (setup $setup ns, hold $hold ns)"
   set met [open $out/9_eco_round_$round.met w]
   puts $met "setup $setup hold $hold"
   close $met
   exit
 }
-puts "eco: round $round starts at setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
+puts "eco: round $round starts at setup [format %.3f $setup] ns, hold [format %.3f $hold] ns,\
+  $data_misses data pins and $clock_misses register clock pins over the stage's slew bounds"
 set overflow [eco_round $round $eco_setup_margin $spef_stage]
 set antennas [check_antennas -report_file $out/reports/9_eco_antennas.rpt]
 set markers 0

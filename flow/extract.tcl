@@ -2,6 +2,7 @@
 # since extraction drops the router's patches from the database in memory
 
 source flow/common.tcl
+source flow/electrical.tcl
 read_corners
 read_db $::env(EXTRACT_DATABASE)
 extract_corners $::env(EXTRACT_STAGE)
@@ -17,3 +18,9 @@ puts $slack "setup [worst_slack -corner slow -max]"
 puts $slack "hold_slow [worst_slack -corner slow -min]"
 puts $slack "hold_fast [worst_slack -corner fast -min]"
 close $slack
+# And its electrical misses, which the stage weighs once timing is met
+lassign [electrical_misses] data_misses clock_misses
+set electrical [open $out/$::env(EXTRACT_STAGE).electrical w]
+puts $electrical "data_slew $data_misses\nclock_slew $clock_misses"
+close $electrical
+puts "electrical misses: $data_misses data pins over $electrical_data_slew ns, $clock_misses register clock pins over $electrical_clock_slew ns"
