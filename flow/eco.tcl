@@ -16,9 +16,11 @@ set ::clock_tree_built 1
 
 # Rounds of the stage. Rerouting the changed nets cost up to 0.5 ns on a few of them in run r6a's single round
 # (+0.050 ns on the repair's own estimate, -0.466 ns extracted), so the stage extracts again after each round and
-# repairs what the new wires broke, until timing is met or the rounds end. ECO_ROUNDS may lower the count for a run
-# short of time; make hashes it into the stage's stamp.
-set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne "" ? $::env(ECO_ROUNDS) : 3}]
+# repairs what the new wires broke, until timing and the electrical checks are met or the rounds end. Five rounds:
+# run rel-base-5's third round met timing with electrical misses, and trial eco-f needed a fourth round for those
+# and a fifth for the setup that the fourth's clock-buffer move cost. ECO_ROUNDS may lower the count for a run short
+# of time; make hashes it into the stage's stamp.
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne "" ? $::env(ECO_ROUNDS) : 5}]
 
 # Run one of the stage's scripts in a process of its own, failing with its log's name when it fails
 proc run_child {script log environment} {
