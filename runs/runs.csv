@@ -60,3 +60,6 @@ signoff-xh,c57ed19,sign-off (partial),0.054696,,0.02011,,,,eco-xh's round 3 fill
 fin-band,d310e5a,global route,-1.866,-419.714,-1.531,1,,,final; band M density limit 80% at global placement; before repair (the stage repairs only without overflow); rel-final read -2.380 before repair; one edge over at the steering SRAM's east end
 rel-base-5,5eb0f26,ECO stage,0.0232,,0.0293,0,0,1161230,make gds views FLOW_THREADS=8 from rel-base-2's routed stages; useful skew on 29 then 1 then 1 registers; rounds -0.130 -0.091 +0.023; kept round 3; router and antenna clean
 signoff-rel-base-5,c159838,sign-off (whole),0.023296,,0.020076,,,1161230,recorded with --record; SIGNOFF OPEN 26 passed; open clocks (port skew 0.53308 ns; 2 pins 180.49 ps) electrical (2 pins 2.638 ns) goals (die area); own clock check fails (0.803 ns skew; 2 SRAM pins 1 ps late)
+eco-f-4,0061dfc,ECO stage (trial round 4),-0.0761,,0.0228,0,0,,rel-base-5's round 3 then round 4 with the clock-buffer move (clkbuf_7_4_0) and the legalization guard; 0 data and 0 clock-pin slew misses (were 4 and 2); config_value[5] setup fell to -0.076 with its clock 0.3 ns earlier; 32 nets rerouted; router and antenna clean
+eco-f-5,0061dfc,ECO stage (trial round 5),0.0434,,0.0228,0,0,,round 5 on eco-f-4; setup repair met config_value[5] with one resize; 2 hold buffers; 10 nets rerouted; router and antenna clean; extraction's own timing
+signoff-f,0061dfc,sign-off (partial),0.043442,,0.018546,,,,eco-f round 5 filled and streamed; slack routing parasitics antenna pass; clocks and electrical pass every item (failed only on their pending rows then removed): port skew 0.265 ns slow clk_core; clock slew 119.5 ps; no data pin over its slew limit
