@@ -165,12 +165,12 @@ Clocks and resets
      - 124.8 MHz (8.0128 ns)
      - 25 MHz (40 ns)
      - 250 ps
-     - 2.20 to 3.02 ns, 1.01 to 1.40 ns
+     - 2.21 to 3.01 ns, 1.01 to 1.36 ns
    * - ``clk_host``
      - 50 MHz (20 ns)
      - 25 MHz (40 ns)
      - 500 ps
-     - 0.76 to 1.17 ns, 0.36 to 0.56 ns
+     - 0.76 to 1.17 ns, 0.36 to 0.55 ns
 
 Hold uncertainty is 50 ps on both clocks. The two clocks are asynchronous to
 each other, and they meet inside the block only at the record FIFO and the
@@ -178,7 +178,8 @@ reset requests. ``clk_core`` is the 499.2 MHz chip rate divided by four. The ing
 budgets below count against the block's own ``clk_core``, so the channel
 estimator must be clocked by the same divided clock or a known phase of it.
 The insertion delays are the clock-tree arcs of the base's Liberty views
-(functional mode), as run rel-base-5 wrote them.
+(functional mode, first table entry), as trial eco-f's fifth ECO round gave
+them (views commit db7f128, printed by ``scripts/view_arcs.py``).
 
 The port budgets in the constraints count from the mean clock arrival at the
 block's registers, not from the clock pin. The Liberty views contain the
@@ -193,7 +194,8 @@ Inside the block, 31 registers of ``clk_core`` (the correlator's
 take their clock through a buffer or delay cell of their own, up to about
 0.5 ns later than their neighbours: useful skew that the ECO stage added
 where their setup missed and the paths that they launch had the slack (run
-rel-base-5; runs/rel-base-5.rst lists each with its slacks). None of them is
+rel-base-5; runs/rel-base-5.rst lists each with its slacks; trial eco-f's
+rounds 4 and 5 added none). None of them is
 a port register, so the port budgets and the views' port arcs do not depend
 on it.
 
@@ -426,7 +428,7 @@ and input slews apply instead. The models contain the port arcs, the clock
 insertion delays and setup and hold at the inputs. Paths that start and end
 inside the block are not in them.
 
-.. list-table:: Selected arcs of the functional views (ns)
+.. list-table:: Selected arcs of the base's functional views (ns), views commit db7f128
    :header-rows: 1
 
    * - Arc
@@ -434,25 +436,34 @@ inside the block are not in them.
      - Typical
      - Fast
    * - ``cir_data`` setup to ``clk_core``, worst bit
-     - -0.53
-     - -0.38
-     - -0.28
+     - -0.18
+     - -0.20
+     - -0.20
    * - ``cir_data`` hold from ``clk_core``, worst bit
-     - 1.89
-     - 1.21
-     - 0.83
+     - 2.04
+     - 1.33
+     - 0.94
    * - ``clk_core`` to ``cir_ready``, 10 fF
-     - 2.67
-     - 1.70
-     - 1.16
+     - 3.57
+     - 2.29
+     - 1.57
    * - ``rec_ready`` setup to ``clk_host``
-     - 4.39
-     - 2.59
-     - 1.54
+     - 3.46
+     - 2.04
+     - 1.21
    * - ``clk_host`` to ``rec_data``, 20 fF, slowest bit
-     - 2.07
-     - 1.32
-     - 0.89
+     - 1.86
+     - 1.16
+     - 0.78
+
+``scripts/view_arcs.py`` prints these from the three functional views. It
+takes the largest of any bit and either edge, and for the output arcs it
+interpolates in the load table. The table that stood here before was made
+from earlier views by another method and could not be reproduced. The same
+script gives -0.56 ns of ``cir_data`` setup at the slow corner for run r6a's
+views (commit 90ee29e). The change to -0.18 ns comes from the ECO stage's move
+of one clock buffer (see runs/eco-f.rst), which clocks ingress registers
+behind four leaf buffers about 0.3 ns earlier.
 
 The large hold figures at ``cir_data`` come from the block's clock insertion
 delay, which the chip tree must match as described under clocks.
