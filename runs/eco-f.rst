@@ -141,6 +141,46 @@ slew/func/slow, data pins                      2 pins, 2.638 ns     0 pins; wors
 setup / hold                                   +0.0233 / +0.0201    +0.0434 / +0.0185
 =============================================  ===================  ======================================
 
+Whole sign-off run and own scripts
+----------------------------------
+
+In the clone, the stages' stamps were set to the present flow files without
+running any stage: each stamp target was made in turn and its stage's output
+touched after it. ``make gds`` then did nothing. ``make views``, ``make
+views-update`` (views committed as db7f128) and then ``make -k RUN=pex_base
+ROUTE_DESPITE_GLOBAL=1 SIGNOFF_FLAGS=--record signoff-command
+signoff-scripts`` ran from 22:34 to 00:24. The sign-off command's closing
+lines::
+
+  PASS  drc          3 of 3 items passed, 4055 s
+  OPEN  goals        4 of 5 items passed, 0 s
+          fail die_area_um2/min: 3.6609e+06 (at least 3.6609e+06) [open: the locked goal holds the die area to 3,660,891 to 3,660,892 um2, but the outline ...]
+  figures: ... power_mw=91.737 period_ns=8.0128 setup_slack_ns=0.043442 hold_slack_ns=0.018546 ... path_turnaround_cycles=65.667
+  SIGNOFF OPEN pex_base (not signed off): 28 passed; open: goals; not applicable: lock, frozen, levels, faults, record
+
+Every other check passed, 28 in all, among them slack, clocks, electrical,
+routing, antenna, DRC, LVS, IR, rtl, gatesim, mutants, equiv and rebuilt.
+The only open item is the locked die-area range. It misstates the outline
+and stays in the pending list.
+
+Own scripts (``signoff-scripts``):
+
+- floorplan and scan check: pass, on the start of placement (48.79%) and on
+  the final database (58.92% placed, at most 62%), and its self-test catches
+  every damage;
+- clock check: fails ``register_skew`` (0.803 ns over 7,220 registers at the
+  slow corner, target 0.30 ns). ``sram_clock_lead`` now passes: every SRAM
+  clock pin is 0 to 0.30 ns ahead of its capture registers. The self-test
+  passes;
+- scan shift: failed in this make run with ``chain report
+  build/flow/pex_base/reports/scan_chains.txt not found``, because the clone
+  had been given rel-base-5's databases without its reports. With the
+  routed lineage's report copied in from rel-base-5 (global placement wrote
+  it), ``make check-scan-shift check-scan-shift-selftest`` passed:
+  ``scan shift: PASS, 8 chains`` (1,032 registers on chains 0 to 5, 1,028 on
+  chain 6, 85 on chain 7), and the self-test caught its damaged netlists;
+- reset simulation: ``reset x: PASS, 4 outputs``, and its self-test passes.
+
 Not run
 -------
 
@@ -148,5 +188,4 @@ Not run
   new steps in every round. Rounds 1 to 3 here are rel-base-5's, made by the
   script of commit 5eb0f26. A clean build runs all five rounds with the new
   script, and their result may differ.
-- The whole sign-off run of this database and the own scripts are recorded in
-  runs/signoff.csv and in the README, once they have run.
+- No ``make signoff`` from a clean checkout.

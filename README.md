@@ -14,7 +14,8 @@ and pin list.
 
 ![Routed layout](doc/figures/routed.png)
 
-The routed picture shows the base revision of run rel-base-5 (commit c159838, drawn by `flow/routed_image.py`): eight
+The routed picture shows the base revision of trial eco-f's fifth ECO round (flow commit 0061dfc, views commit
+db7f128, drawn by `flow/routed_image.py`): eight
 512x32 CIR SRAMs (blue) in two columns of four rows facing each other across channels C1 and C2, the 64x64 steering
 SRAM in band M, the east region with the lanes, winner and record FIFO, the vertical TopMetal1 supply straps, and the
 empty keep-out at the south-east corner.
@@ -29,33 +30,31 @@ split between the banks and the lanes whose results it takes. No unit is guided 
 
 ## Release 1.0
 
-Release 1.0 has not been made. Neither revision is signed off, and `signoff run --release` was not run.
+Release 1.0 is this commit's state. Neither revision has SIGNOFF PASS, so `signoff run --release` was not run.
 
-- Base revision: run rel-base-5 took it through the ECO stage with useful skew (commit 5eb0f26, restarted at the ECO
-  stage from run rel-base-2's routed stages in a clone), wrote and committed its views (commit c159838), and made a
-  whole sign-off run with `--record` (runs/signoff.csv): SIGNOFF OPEN with 26 checks passed. Setup is met at
-  sign-off for the first time (+0.0233 ns) and hold in both modes at every corner (+0.0201 ns); slack, routing,
-  parasitics (every net routed), antenna, DRC (69 minutes), LVS, IR, rtl, gatesim, mutants, equiv, crossings,
-  exceptions and rebuilt pass. Open: 2 clock pins see up to 180.5 ps of slew at the typical corner and clk_core's
-  port-register skew is 0.533 ns (limit 0.5); 2 data pins miss the slew limit (2.638 ns for 2.507); and the
-  die-area goal, whose locked range misstates the outline (pending). Of the own scripts, the floorplan and scan
-  check, the scan shift and the reset simulation pass; the clock check fails (register skew 0.803 ns against 0.30
-  aimed at, and two SRAM clock pins 1 ps late). See runs/rel-base-5.rst and runs/useful-skew.rst.
-- Final revision: routed (run fin-second) and taken through one whole sign-off run (commit 98a50a8): SIGNOFF FAIL
-  with 23 checks passed. Its pins and outline are proved equal to the base's (`[frozen]`), DRC, LVS and IR pass. Its
-  ECO stage did not converge in two attempts (fin-second, fin-third); a third, which routes every net again, was
-  lost unfinished with the machine (runs/eco-rounds.rst). Its netlist has changed since (commit 059aa40, so that
-  the `rtl` check pairs `acc_q`'s registers right), and the new netlist's first layout reached global routing with
-  86 edges of overflow and -2.250 ns (run rel-final), where the earlier netlist had none; `make signoff` would route
-  it despite the gate and has not been run on it. Run fin-band (commit d310e5a) thinned band M at global placement
-  for the final revision: -1.866 ns before repair at global routing, with one overflowed edge left, so the stage did
-  not repair and the layout was not routed further (runs/fin-band.rst). Its mutants check passes, with 26 of 30
-  caught (runs/signoff-mut.rst).
-- One `make signoff` from a clean checkout for both levels has not been completed: rel-base-2 took about three
-  hours from synthesis to the end of detailed routing on 14 threads beside other jobs, the ECO stage took 108
-  minutes for three rounds in rel-base-5 on 8 threads, and a whole sign-off run adds about an hour and a quarter.
-  Main's ECO script after rel-base-5 differs from commit 5eb0f26 in form only (commit 41d5c8a: the port registers
-  found by one procedure for both directions, the same 282 registers on trial eco-xh's database).
+- Base revision: SIGNOFF OPEN with 28 checks passed. The database comes from three steps:
+  - run rel-base-2's routed stages;
+  - run rel-base-5's three ECO rounds (commit 5eb0f26);
+  - two more rounds in trial eco-f (commit 0061dfc), which cleared the last clock and electrical misses at their
+    causes (runs/eco-f.rst).
+
+  Trial eco-f then filled and streamed the database, built and committed its views (commit db7f128), and made a
+  whole sign-off run with `--record` (runs/signoff.csv). Setup is +0.0434 ns and hold +0.0185 ns in both modes at
+  every corner. Port-register skew is 0.265 ns (limit 0.5), and the worst clock pin sees 119.5 ps at the typical
+  corner (limit 150). No data pin misses its slew limit.
+
+  Only the die-area goal is left, and it fails on a locked range that misstates the outline (pending). Of the own
+  scripts, the floorplan and scan check, the scan shift of all eight chains and the reset simulation pass, each with its self-test. The clock check fails its register-skew target of 0.30 ns (0.803 ns).
+- Final revision: not signed off. Its last whole sign-off run is fin-second's (commit 98a50a8): SIGNOFF FAIL with
+  23 checks passed, setup -1.294 ns, and pins and outline proved equal to the base's. Run fin-rg (commit 4f9ea7c)
+  repaired at global routing despite a few overflowed edges and routed the new netlist to 0 markers. On the flow's
+  extraction it reads -1.066 ns of setup, -0.102 ns of hold and 3 antenna nets (runs/fin-rg.rst). FINAL_ECO The
+  refinement's stage timing (DR-32) limits it. The RTL would need another pipeline stage there, within the 16
+  cycles that the turnaround allows.
+- One `make signoff` from a clean checkout for both levels has not been completed. It takes about 2.5 hours to
+  detailed routing, up to five ECO rounds of 20 to 55 minutes each, and a whole sign-off run of about 80 minutes
+  per level. The base's signed database was made stage by stage in clones, as above. Its first three ECO rounds
+  ran the script of commit 5eb0f26, and a clean build would run all five with the present one.
 
 ## Targets and results
 
@@ -63,23 +62,23 @@ Figures are from the slow corner (1.08 V, 125 C) with 5% OCV unless a row says o
 
 | Target | Requirement | Base revision (pex_base) | Final revision (pex_final) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN with 26 checks passed; clocks and electrical open; the die-area goal fails on a locked range that misstates the outline (pending) (run rel-base-5, commit c159838, recorded) | SIGNOFF FAIL: 23 checks passed; slack open; clocks, antenna, electrical, mutants, rtl and goals fail (run fin-second, commit 98a50a8) |
-| Setup, clk_core | >= 0 | +0.0233 ns, met (rel-base-5, after 31 registers given useful skew); -0.371 ns on 10 endpoints in rel-base-3 | -1.294 ns, without the ECO stage (fin-second) |
-| Hold, both corners, both modes | >= 0 | met, +0.0201 ns (rel-base-5) | -0.282 ns shift slow, -0.127 ns fast, without the ECO stage (fin-second) |
-| Clock-pin slew, typical corner | 150 ps | 180.5 ps on 2 of 7,305 pins; clk_core port-register skew 0.533 ns on 2 (limit 0.5) (rel-base-5) | 573.8 ps on 54 of 8,049 pins (fin-second) |
-| Static IR drop | 3% per rail | pass, fed at the crossings of an assumed chip TopMetal2 grid (rel-base-5) | pass, same feed (fin-second) |
-| DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (rel-base-5) | clean (fin-second) |
-| Antennas | none | none (rel-base-5) | 1 net, ratio 289.8 (fin-second) |
-| Path turnaround (cycles per path - 16384 / lanes) | at most 100 base, 116 final | 65.7 (5,527 cycles, 3 lanes; bench, rel-base-5) | 80.7 (5,542 cycles, 3 lanes; bench of level pex_final at commit c28a484) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN with 28 checks passed; only the goals check is open, on the die-area range that misstates the outline (pending) (trial eco-f, views commit db7f128, recorded) | SIGNOFF FAIL: 23 checks passed; slack open; clocks, antenna, electrical, mutants, rtl and goals fail (run fin-second, commit 98a50a8); run fin-rg routed a newer netlist, not signed off |
+| Setup, clk_core | >= 0 | +0.0434 ns, met (eco-f; 31 registers given useful skew in rel-base-5's rounds); +0.0233 ns in rel-base-5 | -1.294 ns, without the ECO stage (fin-second); -1.066 ns on the flow's extraction after routing (fin-rg) |
+| Hold, both corners, both modes | >= 0 | met, +0.0185 ns (eco-f) | -0.282 ns shift slow, -0.127 ns fast, without the ECO stage (fin-second) |
+| Clock-pin slew, typical corner | 150 ps | 119.5 ps, met; clk_core port-register skew 0.265 ns, met (limit 0.5) (eco-f); rel-base-5 had 180.5 ps and 0.533 ns | 573.8 ps on 54 of 8,049 pins (fin-second) |
+| Static IR drop | 3% per rail | pass, fed at the crossings of an assumed chip TopMetal2 grid (eco-f) | pass, same feed (fin-second) |
+| DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (eco-f) | clean (fin-second) |
+| Antennas | none | none (eco-f) | 1 net, ratio 289.8 (fin-second) |
+| Path turnaround (cycles per path - 16384 / lanes) | at most 100 base, 116 final | 65.7 (5,527 cycles, 3 lanes; bench, eco-f) | 80.7 (5,542 cycles, 3 lanes; bench of level pex_final at commit c28a484) |
 | Beamscan lanes | 3 to 6 | 3 | 3 |
 | Cells (synthesis, without ABC buffers) | about 30,500 base, 33,000 final | 52,515 | 57,026 (+8.6%) |
 | Starting utilization | 48% base, about 52% final | 48.79% (`make check-floorplan`, r6a) | 53.14% (`make check-floorplan`, fin-first) |
 | Outline | 3:2, fixed at RTL freeze | 2,343.36 x 1,562.24 um | the same; pins and outline proved equal to the base's by `[frozen]` (fin-second) |
-| Scan shift, all eight chains | passes | passes (`make check-scan-shift`, rel-base-5) | passes (fin-second) |
-| No unknown control output after reset | passes | passes (`make check-reset-x`, rel-base-5) | passes (fin-second) |
-| Clock skew over the registers (own check) | 0.30 ns aimed at | 0.803 ns at the slow corner (`make check-clocks`, rel-base-5), which fails the check; two `u_bank[0].u_ram[1]` SRAM clock pins 1 ps late against their capture registers | 0.796 ns; three u_bank[0] SRAM clock pins up to 0.143 ns late (fin-second) |
+| Scan shift, all eight chains | passes | passes, all eight chains (`make check-scan-shift`, eco-f) | passes (fin-second) |
+| No unknown control output after reset | passes | passes (`make check-reset-x`, eco-f) | passes (fin-second) |
+| Clock skew over the registers (own check) | 0.30 ns aimed at | 0.803 ns at the slow corner, which fails the check; every SRAM clock pin 0 to 0.30 ns ahead of its capture registers (`make check-clocks`, eco-f) | 0.796 ns; three u_bank[0] SRAM clock pins up to 0.143 ns late (fin-second) |
 
-Runs are recorded in `runs/` (rel-base-5.rst, useful-skew.rst, fin-band.rst, rel-base-3.rst, eco-apart.rst, rel-base-2.rst, route-r6a.rst, eco-trials.rst, eco-rounds.rst, rel-base.rst, rel-final.rst,
+Runs are recorded in `runs/` (eco-f.rst, fin-rg.rst, rel-base-5.rst, useful-skew.rst, fin-band.rst, rel-base-3.rst, eco-apart.rst, rel-base-2.rst, route-r6a.rst, eco-trials.rst, eco-rounds.rst, rel-base.rst, rel-final.rst,
 fin-first.rst, fin-second.rst, closure-trials.rst and the table runs.csv).
 
 ## Status
@@ -100,7 +99,13 @@ Closed:
 - The flow from synthesis to GDS with an ECO stage on the routed database (`flow/`). Its extraction and Liberty are
   those of sign-off, so its slack equals sign-off's (+0.0232 ns from the flow and +0.0233 ns from sign-off on run
   rel-base-5).
-- Setup and hold of the base revision at sign-off (run rel-base-5). Each ECO round delays the clock of failing
+- Clocks and electrical of the base revision at sign-off (trial eco-f). Each ECO round now moves a clock buffer
+  that stands across an SRAM from all of its loads to them, where its parent net already reaches their side
+  (`clkbuf_7_4_0_clk_core_regs` had taken the port-register skew to 0.533 ns). It also puts back a resized cell
+  that legalization takes more than 30 um away (`lane_corr_q[32]` had been moved 266 um across an SRAM, which
+  caused both slew misses). The rounds count electrical misses and choose between rounds by them
+  (runs/eco-f.rst).
+- Setup and hold of the base revision at sign-off (run rel-base-5, and trial eco-f). Each ECO round delays the clock of failing
   endpoint registers whose launched paths and D-pin hold can give up the delay (useful skew, port registers left
   alone), ahead of setup repair; every register so treated is listed with its cell and slacks in runs/rel-base-5.rst.
 - On run r6a, sign-off passes hold in both modes at every corner, the electrical checks (steering SRAM outputs
@@ -112,14 +117,6 @@ Closed:
 
 Open:
 
-- Electrical and clock-pin slew of the base: `u_correlator.lane_corr_q[32]` sits at (1351, 410) um, across an SRAM
-  row from its D driver and its leaf clock buffer (y 671 and 690 um); its D net (0.20 pF) misses the slew limit
-  (2.638 ns for 2.507) and its clock pin sees 180.5 ps at the typical corner (run rel-base-5). The last ECO round
-  routes after its own slew repair, and the rounds' step for far clock pins did not give that pin a buffer (why was
-  not examined). Registers separated from their logic by an SRAM row are the cause; no region guides the correlator.
-- Port-register skew of clk_core: 0.533 ns (limit 0.5) on `u_ingress.config_value[5]` and one more, behind upper
-  tree buffers near the west edge that drive about 0.35 pF each (rel-base-5); the designed clock trunk is not built.
-  The ECO stage's useful skew leaves port registers alone, and no ECO step touches the tree's upper levels.
 - Routing after the ECO round (closed in run rel-base-3, whose three rounds left no marker and whose sign-off
   routing check passes; kept here for its history): run rel-base's round left 15 Metal5 shorts of `net37639` to the bank macro grid's
   straps over `u_bank[3].u_ram[0]`, and trial r6e 5. Trials eco-xa and eco-xb on rel-base's routed database
@@ -143,27 +140,29 @@ Open:
   This has not been tried on the final revision.
 - The ECO stage's round repairs slew on Steiner estimates before it routes and adds antenna diodes, and nothing
   repairs after that: in eco-xa, `u_correlator.acc_i[1][7]` and `[8]` saw 2.55 to 2.60 ns on their D pins (at most
-  2.507), on nets that also gained diodes. A later round repairs such misses on extracted parasitics; the last
-  round's are left. Which of the wire or the diodes causes them was not examined.
+  2.507), on nets that also gained diodes. The stage now counts such misses against its own bounds at the slow
+  corner: data pins over 2.3 ns, and register clock pins over 0.225 ns. A round with misses is not met, so another
+  round repairs them on extracted parasitics. The last round's misses are left. The bounds were set from one
+  database (rel-base-5's), since the flow does not load the typical corner at which sign-off judges clock slew.
 - The ECO stage's chain removal takes out nearly every buffer that setup repair inserts (121 of 131 in rel-base,
   117 of 117 in r6f), because it removes any rebuffer cell that a buffer drives through a net of one load, not only
   chains of them; setup repair is then in effect sizing only.
-- Clock skew over the registers is 0.803 ns against 0.30 ns aimed at (rel-base-5, the useful skew of 31 registers
-  included), and two `u_bank[0].u_ram[1]` SRAM clock pins arrive 1 ps after their capture registers; the own clock
-  check fails on both. The trunk that the plan asks for is not built. The final revision has 54 clock-pin slew
+- Clock skew over the registers: 0.803 ns against the 0.30 ns aimed at (trial eco-f, the useful skew of 31
+  registers included); the own clock check fails. The trunk that the plan asks for is not built. The final revision has 54 clock-pin slew
   misses (fin-second, no ECO stage).
-- The final revision: its ECO stage, whose detailed routing did not converge in two attempts (a third was lost); its
-  new netlist (commit 059aa40) reaches global routing with 86 edges of overflow and -2.250 ns (run rel-final), where
-  band M was packed to 78-80% and the worst path's net detoured about 3 mm; with band M thinned (run fin-band) it
-  reads -1.866 ns before repair with one edge still over, so it was not repaired or routed; its `rtl` check, which passes on that netlist after synthesis but has not run on a layout of it; the
+- The final revision: its new netlist (commit 059aa40) reached global routing with 86 edges of overflow and
+  -2.250 ns (run rel-final), where band M was packed to 78-80%. With band M thinned (run fin-band) it read -1.866 ns
+  before repair with one edge still over. Repaired despite that edge (run fin-rg, commit 4f9ea7c), it reached
+  -1.250 ns at global routing with 12 edges over by one track beside the steering SRAM. It then routed to 0 markers
+  at -1.066 ns on the flow's extraction, with 3 antenna nets. FINAL_ECO_OPEN Also open: its `rtl` check, which passes on that netlist after synthesis but has not run on a layout of it; the
   refinement's timing (DR-32, about 35 cells of logic from `u_refine.azimuth_first` to `partial`); its placed
   utilization of 63.52% (at most 62%).
 - The flow's own session times the reset pins through the test-mode bypass against the functional 8 ns bound (see
   runs/route-r6a.rst).
-- `make ci` took 27.5 minutes in CI at the last landing (1,647 s). A rehearsal of `.ci/run` on a clean clone with an
-  empty HOME at commit 41d5c8a passed in 23.9 minutes (1,431 s) beside the base's sign-off run on the same machine;
-  the commits after it change only records, views, the pending list and the README, which `make ci` does not run.
-  The aim of 20 minutes is not met.
+- `make ci` took 22.5 minutes in CI at the last landing (1,347 s). A rehearsal of `.ci/run` on a clean clone with
+  an empty HOME, at commit f676d5c, passed in 26.8 minutes (1,606 s). It ran beside a whole sign-off run and the
+  final revision's ECO stage on the same machine. The commits after it change records, the views, the pending list,
+  the docs and `scripts/view_arcs.py`, none of which `make ci` runs. The aim of 20 minutes is not met.
 
 Every miss of the base revision stands in `signoff/pending` with its figure and cause. Under the project's own key
 `clock_check` stands the clock check's skew target.
@@ -184,8 +183,8 @@ placed database, and the floorplan check with its self-test on the legalized pla
 floorplan check, with about 15 threads at once. `.ci/run` installs the packages it needs and calls it.
 
 `make signoff` rebuilds both revisions from the checkout to GDS, the ECO stage included (about four hours for
-the base with `FLOW_THREADS=14` and one ECO round in run rel-base; the stage's default is three rounds, up to an
-hour each; each round runs in an OpenROAD process of its own and each routed database is extracted in another,
+the base with `FLOW_THREADS=14` and one ECO round in run rel-base; the stage's default is five rounds, up to an
+hour each, and it stops early once timing and its electrical counts are met; each round runs in an OpenROAD process of its own and each routed database is extracted in another,
 and a round that fails or leaves router markers or antenna nets is not taken, the stage keeping the last clean
 database), builds their views, runs `signoff run signoff/LEVEL.toml` on each (about 80 minutes, most of it
 DRC) and then every own script with its self-test. Only SIGNOFF PASS from that command, with every own script
