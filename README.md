@@ -48,7 +48,8 @@ Release 1.0 is this commit's state. Neither revision has SIGNOFF PASS, so `signo
 - Final revision: not signed off. Its last whole sign-off run is fin-second's (commit 98a50a8): SIGNOFF FAIL with
   23 checks passed, setup -1.294 ns, and pins and outline proved equal to the base's. Run fin-rg (commit 4f9ea7c)
   repaired at global routing despite a few overflowed edges and routed the new netlist to 0 markers. On the flow's
-  extraction it reads -1.066 ns of setup, -0.102 ns of hold and 3 antenna nets (runs/fin-rg.rst). FINAL_ECO The
+  extraction it reads -1.066 ns of setup, -0.102 ns of hold and 3 antenna nets (runs/fin-rg.rst). Its ECO stage was then run on that database with two rounds, using the ECO script of commit
+  4f9ea7c, which comes before trial eco-f's steps; the result is in runs/fin-rg.rst. The
   refinement's stage timing (DR-32) limits it. The RTL would need another pipeline stage there, within the 16
   cycles that the turnaround allows.
 - One `make signoff` from a clean checkout for both levels has not been completed. It takes about 2.5 hours to
@@ -154,7 +155,7 @@ Open:
   -2.250 ns (run rel-final), where band M was packed to 78-80%. With band M thinned (run fin-band) it read -1.866 ns
   before repair with one edge still over. Repaired despite that edge (run fin-rg, commit 4f9ea7c), it reached
   -1.250 ns at global routing with 12 edges over by one track beside the steering SRAM. It then routed to 0 markers
-  at -1.066 ns on the flow's extraction, with 3 antenna nets. FINAL_ECO_OPEN Also open: its `rtl` check, which passes on that netlist after synthesis but has not run on a layout of it; the
+  at -1.066 ns on the flow's extraction, with 3 antenna nets. Its ECO stage's result is in runs/fin-rg.rst. Also open: its `rtl` check, which passes on that netlist after synthesis but has not run on a layout of it; the
   refinement's timing (DR-32, about 35 cells of logic from `u_refine.azimuth_first` to `partial`); its placed
   utilization of 63.52% (at most 62%).
 - The flow's own session times the reset pins through the test-mode bypass against the functional 8 ns bound (see
