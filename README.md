@@ -54,7 +54,7 @@ Release 1.0 is this commit's state. Neither revision has SIGNOFF PASS, so `signo
   cycles that the turnaround allows.
 - One `make signoff` from a clean checkout for both levels has not been completed. It takes about 2.5 hours to
   detailed routing, up to five ECO rounds of 20 to 55 minutes each, and a whole sign-off run of about 80 minutes
-  per level. The base's signed database was made stage by stage in clones, as above. Its first three ECO rounds
+  per level. The base's database was made stage by stage in clones, as above. Its first three ECO rounds
   ran the script of commit 5eb0f26, and a clean build would run all five with the present one.
 
 ## Targets and results
