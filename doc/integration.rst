@@ -471,10 +471,11 @@ delay, which the chip tree must match as described under clocks.
 What was run on the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The committed views of the base revision were built from run r6a. The sign-off
-tool's ``rebuilt`` check (run signoff-r6a) compared the committed LEF and Liberty views with a
-fresh build and passed (7 of 7 files equal), and its ``ir`` check gave the
-drop above. The SDC files were written by OpenSTA from the mode constraints
+The committed views of the base revision were built from trial eco-f's fifth
+ECO round (commit db7f128). The sign-off tool's ``rebuilt`` check in that
+trial's whole sign-off run compared them with a fresh build and passed (7 of 7
+files equal). The same run's ``ir`` check passed. The drop figures above are
+from run r6a and were not read again for this database. The SDC files were written by OpenSTA from the mode constraints
 and were not read back by another tool.
 
 Not run: the views were not used in a chip-level run. The Liberty views were
