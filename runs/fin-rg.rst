@@ -82,3 +82,35 @@ rel-base-5), so the two columns compare. fin-rg has not been signed off.
 The stage's slew report shows the clk_host synchronizers' clock pins
 (``u_core_request_catch``, ``u_host_reset``, ``u_core_request_sync``) at
 1.49 ns against the flow's 0.75 ns limit.
+
+ECO stage
+---------
+
+``make RUN=pex_final FLOW_THREADS=8 ROUTE_DESPITE_GLOBAL=1 ECO_ROUNDS=2 gds``
+ran from 23:40 to 01:26 in the same clone. The clone was still at commit
+4f9ea7c, so this used the ECO script from before trial eco-f's steps: no
+clock-buffer move, no legalization guard and no electrical counts.
+
+==========================  ==========  ===========  ===========  ==============
+Database (extracted)        setup (ns)  hold slow    hold fast    nets rerouted
+==========================  ==========  ===========  ===========  ==============
+9_route                     -1.066      -0.102       -0.067       (routing stage)
+round 1                     -2.132      -0.081       -0.250       1,064, 175 new cells
+round 2                     -0.810      +0.118       -0.050       536, 54 new cells
+==========================  ==========  ===========  ===========  ==============
+
+The stage kept round 2::
+
+  eco: the stage keeps 9_eco_round_2, worst slack -0.8102647671046238 ns
+
+In round 1, ten far register clock pins got buffers, four registers got
+useful skew, and routing was clean. But a rerouted net lost 2.7 ns: in
+round 1's worst path, ``wire42916`` (``sg13g2_buf_8``) drives 0.987 pF to
+``wire42915``, 2.683 ns, on the way from ``u_subtract.held_z_q[0][10]`` into
+``u_subtract.product_q[0][21]`` (-2.132 ns). Round 2 repaired it on the
+extracted wires and gave two subtraction registers useful skew::
+
+  useful skew: u_subtract.product_q\[0\]\[13\]_reg behind sg13g2_dlygate4sd3_1 ..., D setup -0.738 to -0.206 ns
+  useful skew: u_subtract.product_i\[0\]\[22\]_reg behind sg13g2_dlygate4sd3_1 ..., D setup -0.486 to 0.045 ns
+
+Both rounds routed to 0 markers and 0 antenna nets.

@@ -66,3 +66,4 @@ signoff-f,0061dfc,sign-off (partial),0.043442,,0.018546,,,,eco-f round 5 filled 
 fin-rg,4f9ea7c,global route,-1.250,-151.276,-0.174,12,,1248676,final; fin-band's tree; repair went ahead despite 1 overflowed edge after the first route (133 buffers; 1267 resized; 7 hold buffers); 12 edges over by one track at x 1555 to 1562 um; antennas left for detailed routing
 fin-rg-route,4f9ea7c,detailed route,-1.066,-74.662,-0.102,,0,1248676,final; ROUTE_DESPITE_GLOBAL=1 7 threads 5525 s; router 26281 7844 ... 0; diodes on 109 nets then 0 markers; 3 antenna nets left; flow's extraction
 signoff-eco-f,db7f128,sign-off (whole),0.043442,,0.018546,,,1161400,recorded with --record; SIGNOFF OPEN 28 passed; only goals open (die-area range misstates the outline; pending); own scripts: floorplan scan-shift reset-x pass; clock check fails register skew 0.803 ns against 0.30
+fin-rg-eco,4f9ea7c,ECO stage,-0.810,,-0.050,0,0,,final; ECO_ROUNDS=2 on fin-rg's routed database with the ECO script of 4f9ea7c (before eco-f's steps); rounds -2.132 (a rerouted net lost 2.7 ns) then -0.810; kept round 2; router and antenna clean
