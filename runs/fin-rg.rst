@@ -114,3 +114,29 @@ extracted wires and gave two subtraction registers useful skew::
   useful skew: u_subtract.product_i\[0\]\[22\]_reg behind sg13g2_dlygate4sd3_1 ..., D setup -0.486 to 0.045 ns
 
 Both rounds routed to 0 markers and 0 antenna nets.
+
+Partial sign-off run
+--------------------
+
+Round 2 was filled and streamed by the stage's make, and then ``signoff run
+signoff/pex_final.toml --only slack,clocks,electrical,antenna -j 14`` was run
+(signoff 1.6d, 01:28 to 01:36)::
+
+  FAIL  antenna      1 of 2 items passed, 163 s
+          fail pending/*: nothing fails under the pending row pex_final:antenna: remove the row
+  FAIL  electrical   19 of 20 items passed, 251 s
+          fail pending/*: nothing fails under the pending row pex_final:electrical: remove the row
+  OPEN  slack        39 of 42 items passed, 252 s
+          fail setup/func/slow_1p08V_125C: -0.81018 ns (at least 0), u_refine.azimuth_first_reg/Q to u_refine.denominator[33]_reg/D; 25 of 16608 endpoints miss, by 9.954 ns in all
+          fail hold/func/fast_1p32V_m40C: -0.046184 ns (at least 0), scan_in[6] to u_lane[2].u_unit.square_held[2]_reg/SCD; 2 of 16597 endpoints miss, by 0.0612 ns in all
+          fail hold/shift/fast_1p32V_m40C: -0.046184 ns ...
+  OPEN  clocks       14 of 16 items passed, 444 s
+          fail slew/func/typ_1p20V_25C: 271.63 ps (at most 150), u_subtract.held_z_i[0][8]_reg/CLK; 2 of 8049 pins over
+  figures: period_ns=8.0128 setup_slack_ns=-0.81018 hold_slack_ns=-0.046184
+
+The final revision's antenna and electrical checks now pass, and their
+pending rows were removed. The slack and clocks rows carry these figures.
+The worst setup path is the refinement's (DR-32). The final revision's
+committed views are still fin-second's, and no whole sign-off run was made
+on this database, so its ``rebuilt``, DRC, LVS, ``frozen`` and other checks
+have not run on it.

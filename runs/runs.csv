@@ -67,3 +67,4 @@ fin-rg,4f9ea7c,global route,-1.250,-151.276,-0.174,12,,1248676,final; fin-band's
 fin-rg-route,4f9ea7c,detailed route,-1.066,-74.662,-0.102,,0,1248676,final; ROUTE_DESPITE_GLOBAL=1 7 threads 5525 s; router 26281 7844 ... 0; diodes on 109 nets then 0 markers; 3 antenna nets left; flow's extraction
 signoff-eco-f,db7f128,sign-off (whole),0.043442,,0.018546,,,1161400,recorded with --record; SIGNOFF OPEN 28 passed; only goals open (die-area range misstates the outline; pending); own scripts: floorplan scan-shift reset-x pass; clock check fails register skew 0.803 ns against 0.30
 fin-rg-eco,4f9ea7c,ECO stage,-0.810,,-0.050,0,0,,final; ECO_ROUNDS=2 on fin-rg's routed database with the ECO script of 4f9ea7c (before eco-f's steps); rounds -2.132 (a rerouted net lost 2.7 ns) then -0.810; kept round 2; router and antenna clean
+signoff-fin-rg,4f9ea7c,sign-off (partial),-0.81018,,-0.046184,,,,final after fin-rg's ECO stage; antenna and electrical pass (failed only on pending rows then removed); slack open (25 endpoints; refinement DR-32; 2 scan hold paths -0.046); clocks open (2 pins 271.6 ps)
