@@ -48,9 +48,10 @@ Release 1.0 is this commit's state. Neither revision has SIGNOFF PASS, so `signo
 - Final revision: not signed off. Its last whole sign-off run is fin-second's (commit 98a50a8): SIGNOFF FAIL with
   23 checks passed, setup -1.294 ns, and pins and outline proved equal to the base's. Run fin-rg (commit 4f9ea7c)
   repaired at global routing despite a few overflowed edges and routed the new netlist to 0 markers. On the flow's
-  extraction it reads -1.066 ns of setup, -0.102 ns of hold and 3 antenna nets (runs/fin-rg.rst). Its ECO stage was then run on that database with two rounds, using the ECO script of commit
-  4f9ea7c, which comes before trial eco-f's steps; the result is in runs/fin-rg.rst. The
-  refinement's stage timing (DR-32) limits it. The RTL would need another pipeline stage there, within the 16
+  extraction it reads -1.066 ns of setup, -0.102 ns of hold and 3 antenna nets (runs/fin-rg.rst). Its ECO stage then ran two rounds, with the ECO script of commit 4f9ea7c (before trial eco-f's
+  steps). A partial sign-off run on the result gives setup -0.810 ns on 25 endpoints, hold -0.046 ns on 2 scan
+  paths at the fast corner and 2 clock pins at 271.6 ps. Antenna and electrical pass. No whole sign-off run was made
+  on it, and the final's committed views are still fin-second's. The refinement's stage timing (DR-32) limits it. The RTL would need another pipeline stage there, within the 16
   cycles that the turnaround allows.
 - One `make signoff` from a clean checkout for both levels has not been completed. It takes about 2.5 hours to
   detailed routing, up to five ECO rounds of 20 to 55 minutes each, and a whole sign-off run of about 80 minutes
@@ -64,12 +65,12 @@ Figures are from the slow corner (1.08 V, 125 C) with 5% OCV unless a row says o
 | Target | Requirement | Base revision (pex_base) | Final revision (pex_final) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN with 28 checks passed; only the goals check is open, on the die-area range that misstates the outline (pending) (trial eco-f, views commit db7f128, recorded) | SIGNOFF FAIL: 23 checks passed; slack open; clocks, antenna, electrical, mutants, rtl and goals fail (run fin-second, commit 98a50a8); run fin-rg routed a newer netlist, not signed off |
-| Setup, clk_core | >= 0 | +0.0434 ns, met (eco-f; 31 registers given useful skew in rel-base-5's rounds); +0.0233 ns in rel-base-5 | -1.294 ns, without the ECO stage (fin-second); -1.066 ns on the flow's extraction after routing (fin-rg) |
-| Hold, both corners, both modes | >= 0 | met, +0.0185 ns (eco-f) | -0.282 ns shift slow, -0.127 ns fast, without the ECO stage (fin-second) |
-| Clock-pin slew, typical corner | 150 ps | 119.5 ps, met; clk_core port-register skew 0.265 ns, met (limit 0.5) (eco-f); rel-base-5 had 180.5 ps and 0.533 ns | 573.8 ps on 54 of 8,049 pins (fin-second) |
+| Setup, clk_core | >= 0 | +0.0434 ns, met (eco-f; 31 registers given useful skew in rel-base-5's rounds); +0.0233 ns in rel-base-5 | -0.810 ns on 25 endpoints after two ECO rounds (fin-rg, partial sign-off run); -1.294 ns in fin-second |
+| Hold, both corners, both modes | >= 0 | met, +0.0185 ns (eco-f) | -0.046 ns fast, 2 scan paths (fin-rg, partial sign-off run); -0.282 ns in fin-second |
+| Clock-pin slew, typical corner | 150 ps | 119.5 ps, met; clk_core port-register skew 0.265 ns, met (limit 0.5) (eco-f); rel-base-5 had 180.5 ps and 0.533 ns | 271.6 ps on 2 of 8,049 pins (fin-rg, partial sign-off run); 573.8 ps on 54 in fin-second |
 | Static IR drop | 3% per rail | pass, fed at the crossings of an assumed chip TopMetal2 grid (eco-f) | pass, same feed (fin-second) |
 | DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (eco-f) | clean (fin-second) |
-| Antennas | none | none (eco-f) | 1 net, ratio 289.8 (fin-second) |
+| Antennas | none | none (eco-f) | none (fin-rg, partial sign-off run); 1 net in fin-second |
 | Path turnaround (cycles per path - 16384 / lanes) | at most 100 base, 116 final | 65.7 (5,527 cycles, 3 lanes; bench, eco-f) | 80.7 (5,542 cycles, 3 lanes; bench of level pex_final at commit c28a484) |
 | Beamscan lanes | 3 to 6 | 3 | 3 |
 | Cells (synthesis, without ABC buffers) | about 30,500 base, 33,000 final | 52,515 | 57,026 (+8.6%) |
@@ -155,7 +156,8 @@ Open:
   -2.250 ns (run rel-final), where band M was packed to 78-80%. With band M thinned (run fin-band) it read -1.866 ns
   before repair with one edge still over. Repaired despite that edge (run fin-rg, commit 4f9ea7c), it reached
   -1.250 ns at global routing with 12 edges over by one track beside the steering SRAM. It then routed to 0 markers
-  at -1.066 ns on the flow's extraction, with 3 antenna nets. Its ECO stage's result is in runs/fin-rg.rst. Also open: its `rtl` check, which passes on that netlist after synthesis but has not run on a layout of it; the
+  at -1.066 ns on the flow's extraction, with 3 antenna nets. After two ECO rounds, a partial sign-off run reads -0.810 ns, worst from
+  `u_refine.azimuth_first` to `u_refine.denominator[33]` (runs/fin-rg.rst). Also open: its `rtl` check, which passes on that netlist after synthesis but has not run on a layout of it; the
   refinement's timing (DR-32, about 35 cells of logic from `u_refine.azimuth_first` to `partial`); its placed
   utilization of 63.52% (at most 62%).
 - The flow's own session times the reset pins through the test-mode bypass against the functional 8 ns bound (see
