@@ -1,5 +1,5 @@
 Trial eco-f: the base's last clock and electrical misses, traced and fixed in the ECO rounds
-==========================================================================================
+============================================================================================
 
 Run rel-base-5 (commit c159838) ended SIGNOFF OPEN with clocks and electrical
 open. Both were traced on its routed database in the flow's session (its

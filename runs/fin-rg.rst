@@ -1,5 +1,5 @@
 Run fin-rg: the final revision repaired at global routing despite one overflowed edge, then routed
-===============================================================================================
+==================================================================================================
 
 Why
 ---
