@@ -17,6 +17,8 @@
     "rtl/pex_winner.sv",
     "rtl/pex_subtract.sv",
     "rtl/pex_search_ctrl.sv",
+    "rtl/pex_carry_add.sv",
+    "rtl/pex_split_add.sv",
     "rtl/pex_refine.sv",
     "rtl/pimento_pex.sv"
   ],

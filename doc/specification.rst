@@ -1175,7 +1175,12 @@ them once m(d* - 1) is registered.
 
 Because m0 and m+ come from the scan on both axes, the first stage holds one
 subtraction for N and one for D, each behind the select of the axis and of m-,
-within the datapath stage of section Timing budget. The last stage counts the
+within the datapath stage of section Timing budget. These two subtractions,
+2 x m0 - m+ and the sum of the second stage are carry-select adders
+(``pex_split_add``): each half is a module of its own and the high half is
+built for both carries. Written as plain subtractions, synthesis mapped them
+as carry chains through all 34 bits, and the path from the axis select into D
+missed the period by 0.81 ns in the routed final revision. The last stage counts the
 multiples 2jD (j = 1 to 4) that 8 x abs(N) + D reaches, which are as many as
 the multiples (2j - 1)D that 8 x abs(N) reaches, so it needs four compares and
 no divider. The second stage forms the sum with one adder for each sign of N

@@ -52,6 +52,12 @@ module pex_refine
   logic [35:0]        sum;
   logic [35:0]        denominator_times6;
 
+  logic [33:0] partial_next;
+  logic [32:0] numerator_next;
+  logic [33:0] denominator_next;
+  logic [35:0] numerator_times8;
+  logic [35:0] sum_next;
+
   logic [2:0] steps;
   logic [3:0] axis_fine;
   logic [3:0] az_fine;
@@ -77,9 +83,17 @@ module pex_refine
   // when the delay's value replaces it.
   assign partial_upper = azimuth_first ? delay_upper_metric : az_upper_metric;
 
+  pex_split_add #(.WIDTH(34)) u_partial (
+    .a         ({1'b0, best_metric, 1'b0}),
+    .b         (~{2'b00, partial_upper}),
+    .carry_in  (1'b1),
+    .sum       (partial_next),
+    .carry_out ()
+  );
+
   always_ff @(posedge clk) begin
     if (best_ready | azimuth_first) begin
-      partial <= {1'b0, best_metric, 1'b0} - {2'b00, partial_upper};
+      partial <= partial_next;
     end
   end
 
@@ -90,21 +104,43 @@ module pex_refine
   assign lower = azimuth_first ? az_lower_metric : delay_lower;
   assign upper = azimuth_first ? az_upper_metric : delay_upper_metric;
 
+  pex_split_add #(.WIDTH(33)) u_numerator (
+    .a         ({1'b0, upper}),
+    .b         (~{1'b0, lower}),
+    .carry_in  (1'b1),
+    .sum       (numerator_next),
+    .carry_out ()
+  );
+
+  pex_split_add #(.WIDTH(34)) u_denominator (
+    .a         (partial),
+    .b         (~{2'b00, lower}),
+    .carry_in  (1'b1),
+    .sum       (denominator_next),
+    .carry_out ()
+  );
+
   always_ff @(posedge clk) begin
     if (azimuth_first | refine_valid) begin
-      numerator <= {1'b0, upper} - {1'b0, lower};
-      denominator <= partial - {2'b00, lower};
+      numerator <= numerator_next;
+      denominator <= denominator_next;
     end
   end
 
   // Form 8 abs(N) + D and 6D. N and D stay in place for the next stage.
+  assign numerator_times8 = {numerator, 3'd0};
+
+  pex_split_add #(.WIDTH(36)) u_sum (
+    .a         (36'(denominator)),
+    .b         (numerator[32] ? ~numerator_times8 : numerator_times8),
+    .carry_in  (numerator[32]),
+    .sum       (sum_next),
+    .carry_out ()
+  );
+
   always_ff @(posedge clk) begin
     if (numerator_valid) begin
-      if (numerator[32]) begin
-        sum <= 36'(denominator) - {numerator, 3'd0};
-      end else begin
-        sum <= 36'(denominator) + {numerator, 3'd0};
-      end
+      sum <= sum_next;
       denominator_times6 <= {1'b0, denominator, 1'b0} + {denominator, 2'd0};
     end
   end
