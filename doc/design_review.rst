@@ -359,7 +359,13 @@ DR-38.
        and are held from T+1. T+15 holds one subtraction for N and one for D,
        each behind the select of m-, and the schedule keeps its cycles
        (section Final revision, Fit schedule).
-     - Open: the stage's timing needs the placed final revision. The cases
+     - Run fin-rg still missed setup by 0.81 ns on the axis select into D
+       after its ECO stage, because synthesis mapped the subtraction as a
+       carry chain through all 34 bits. The fit's subtractions and the sum
+       are now carry-select adders (design specification, section Fit
+       schedule), and in run fin-csa the refinement's worst path reads
+       -0.008 ns at global routing (fin-rg: -1.250 ns), with no refinement
+       endpoint among the failing ones after detailed placement. The cases
        ``subbin_*`` hold its arithmetic on the final RTL.
    * - DR-33
      - Final revision, best at (3t, 63) for t from 1 to 20, found at lane 0's

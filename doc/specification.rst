@@ -971,8 +971,8 @@ start at about 52% in the same outline.
 The table compares both revisions as ``flow/synth.tcl`` maps them at the
 RTL of this revision, counted by ``flow/unit_stat.py`` (every instance, with
 its wrappers, and without ABC's buffers). The final revision was synthesized
-with ``RTL_DEFINES=PEX_SUBBIN`` and ``rtl/pex_refine.sv`` added to the file
-list.
+with ``RTL_DEFINES=PEX_SUBBIN`` and its own file list, at commit 64b6e39 (run
+fin-csa).
 
 .. list-table::
    :header-rows: 1
@@ -982,28 +982,28 @@ list.
      - Final cells
    * - ``pex_ingress``
      - 2,835
-     - 2,899
+     - 2,854
    * - ``pex_cir_bank`` x 4
      - 2,512
      - 2,512
    * - ``pex_correlator``
      - 13,077
-     - 14,235
+     - 14,215
    * - ``pex_steering``
      - 2,272
      - 2,272
    * - ``pex_lane`` x 3
      - 21,744
-     - 21,805
+     - 21,623
    * - ``pex_winner``
      - 1,363
      - 2,195
    * - ``pex_refine``
      -
-     - 2,268
+     - 2,613
    * - ``pex_subtract``
      - 7,072
-     - 7,173
+     - 7,044
    * - ``pex_search_ctrl``
      - 516
      - 528
@@ -1015,16 +1015,17 @@ list.
      - 33
    * - Total
      - 52,515
-     - 57,026
+     - 56,995
 
-The final revision has 4,511 cells (8.6%) and 73,830 um2 (8.8%) more than the
-base, and 744 more flops (8,050). The ingress and the subtract unit have the
-same RTL in both revisions, so their 64 and 101 extra cells show how far the
-mapping varies between two runs. With the extra flops at their scan size the
-cell area at the start of placement grows by about 84,600 um2, which puts the
-final revision at about 53.0% in the base's outline, against about 52%. That
-figure is an estimate from the netlist and has not been measured on a placed
-database.
+The final revision has 4,480 cells (8.5%) and 76,485 um2 (9.1%) more than the
+base, and 744 more flops (8,050). The refinement's count includes the carry-select
+adders of its fit (1,233 cells and 13,519 um2 in the four ``pex_split_add``
+instances, section Fit schedule). The ingress and the subtract unit have the
+same RTL in both revisions, so their 19 more and 28 fewer cells show how far
+the mapping varies between two runs. The floorplan check measures the final
+revision at 53.22% at the start of placement in the base's outline (run
+fin-csa), against the base's 48.79% and the 52% aimed at, within the check's
+two points.
 
 The final revision is defined for the three lanes built, because its neighbour
 sources and schedule follow from which lane reports in which cycle. With

@@ -68,3 +68,5 @@ fin-rg-route,4f9ea7c,detailed route,-1.066,-74.662,-0.102,,0,1248676,final; ROUT
 signoff-eco-f,db7f128,sign-off (whole),0.043442,,0.018546,,,1161400,recorded with --record; SIGNOFF OPEN 28 passed; only goals open (die-area range misstates the outline; pending); own scripts: floorplan scan-shift reset-x pass; clock check fails register skew 0.803 ns against 0.30
 fin-rg-eco,4f9ea7c,ECO stage,-0.810,,-0.050,0,0,,final; ECO_ROUNDS=2 on fin-rg's routed database with the ECO script of 4f9ea7c (before eco-f's steps); rounds -2.132 (a rerouted net lost 2.7 ns) then -0.810; kept round 2; router and antenna clean
 signoff-fin-rg,4f9ea7c,sign-off (partial),-0.81018,,-0.046184,,,,final after fin-rg's ECO stage; antenna and electrical pass (failed only on pending rows then removed); slack open (25 endpoints; refinement DR-32; 2 scan hold paths -0.046); clocks open (2 pins 271.6 ps)
+fin-csa-place,64b6e39,detailed placement,-0.087,-0.581,-0.271,,,,final; carry-select adders in the refinement (DR-32); no refinement endpoint among the 16 failing; before repair -0.815 on u_refine.azimuth_first to partial (fin-band -2.276); start utilization 53.22%
+fin-csa,64b6e39,global route,-0.880,-38.271,0.032,0,,1245040,final; 0 overflowed edges; worst refinement path -0.008 (fin-rg -1.250); worst u_subtract.held_z_q to product_q as in the base; 7 threads 1186 s for the stage

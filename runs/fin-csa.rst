@@ -1,0 +1,84 @@
+Run fin-csa: carry-select adders in the final revision's refinement
+====================================================================
+
+Why
+---
+
+Every run of the final revision so far was limited by the refinement's first
+fit stage (DR-32). After run fin-rg's ECO stage, sign-off read -0.810 ns on
+``u_refine.azimuth_first`` to ``u_refine.denominator[33]``. The path is the
+axis select followed by a carry chain through all 34 bits of D
+(``nand2b``, ``o21ai`` and ``a221oi`` cells, about 30 levels, 7 ns of the
+8.0 ns period). The flow maps adders to Kogge-Stone trees, but ABC's mapping
+of the whole module turned this one back into a chain.
+
+Change (commit 64b6e39)
+-----------------------
+
+The subtractions for N, D and 2 x m0 - m+, and the sum 8 x abs(N) + D, are
+now instances of ``pex_split_add``: a carry-select adder whose halves are
+modules of their own (``pex_carry_add``), with the high half built for both
+carries. Within one module synthesis would share the two high halves and
+ripple the carry again. The schedule is unchanged, because the path bound
+leaves no cycle to spare (5,576 cycles against 5,577.3 allowed).
+
+Checks made before the run:
+
+- ``pex_refine`` alone, synthesized with the flow's commands and timed
+  without wires at the slow corner: worst register slack 1.84 ns before and
+  3.01 ns after, 30,414 um2 before and 35,079 um2 after.
+- A Yosys equivalence proof (``equiv_make``, ``equiv_simple``,
+  ``equiv_induct``) of the old against the new ``pex_refine``: 339 of 339
+  cells proven. On a copy with the high half's carries swapped it found 3
+  unproven cells and failed.
+- ``signoff run signoff/pex_final.toml --only design,bench``: 16 of 16 bench
+  items pass at 5,542 cycles per path, as before.
+
+The base revision reads none of these files, and its netlist is unchanged.
+
+Run
+---
+
+A clone of main at commit 64b6e39, with the base's synthesis and floorplan
+copied in for the pins, ran ``make RUN=pex_final FLOW_THREADS=7
+route-global`` from synthesis (96 minutes, beside run rel-base-6), then
+``make RUN=pex_final FLOW_THREADS=7 ROUTE_DESPITE_GLOBAL=1 gds``.
+
+Synthesis gives 56,995 cells and 913,675 um2 (run fin-rg's netlist: 56,648 and
+907,994), 1,233 of those cells in the four carry-select adders. The floorplan
+check on the detailed placement passes every item::
+
+  PASS utilization: 53.22% at the start (cells 1044341 um2, free 1962171 um2), target 52% within 2 points
+  PASS utilization_placed: 58.98% placed with repair buffers, at most 62%
+
+The refinement left the list of failing paths at every stage::
+
+  6_before_repair   -0.815  17  u_refine.azimuth_first_reg/Q -> u_refine.partial_reg/D
+  8_route_global    -0.008   1  u_refine.numerator_reg/Q -> u_refine.sum_reg/D
+
+Global routing had no overflow, and its worst paths are now those of the base
+at the same stage (multiplies in the subtraction and the lanes, the
+correlator's accumulate)::
+
+  overflow 0, setup -0.880 ns against a limit of -0.300 ns
+  -0.880         6  u_subtract.held_z_q_reg/Q -> u_subtract.product_q_reg/D
+  -0.677        35  u_lane.u_unit.high_iq_reg/Q -> u_lane.u_unit.z_q_reg/D
+  -0.643         3  u_correlator.high_i_reg/Q -> u_correlator.acc_i_reg/D
+
+==================================  ==============  ==============
+Figure (slow corner unless stated)  fin-band/fin-rg fin-csa
+==================================  ==============  ==============
+detailed placement, before repair   -2.276 (band)   -0.815
+  worst refinement path             -2.276          -0.815
+detailed placement, after repair    -0.518 (band)   -0.087
+clock tree, after repair            -0.515 (band)   -0.129
+  (reset bypass; datapath)                          (-0.027)
+global routing, after repair        -1.250 (rg)     -0.880
+  worst refinement path             -1.250          -0.008
+  overflowed edges                  12              0
+  hold, fast corner                 -0.174          +0.032
+==================================  ==============  ==============
+
+Runs fin-band and fin-rg share their placement and tree, so those rows give
+fin-band's figures, and the global routing rows fin-rg's. The base read
+-0.969 ns at global routing on the same flow (runs rel-base and rel-base-6).
