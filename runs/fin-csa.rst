@@ -65,19 +65,24 @@ correlator's accumulate)::
   -0.677        35  u_lane.u_unit.high_iq_reg/Q -> u_lane.u_unit.z_q_reg/D
   -0.643         3  u_correlator.high_i_reg/Q -> u_correlator.acc_i_reg/D
 
-==================================  ==============  ==============
-Figure (slow corner unless stated)  fin-band/fin-rg fin-csa
-==================================  ==============  ==============
-detailed placement, before repair   -2.276 (band)   -0.815
-  worst refinement path             -2.276          -0.815
-detailed placement, after repair    -0.518 (band)   -0.087
-clock tree, after repair            -0.515 (band)   -0.129
-  (reset bypass; datapath)                          (-0.027)
-global routing, after repair        -1.250 (rg)     -0.880
-  worst refinement path             -1.250          -0.008
-  overflowed edges                  12              0
-  hold, fast corner                 -0.174          +0.032
-==================================  ==============  ==============
+=========================================  ===============  ========
+Figure (slow corner unless stated)         fin-band/fin-rg  fin-csa
+=========================================  ===============  ========
+detailed placement before repair           -2.276           -0.815
+detailed placement after repair            -0.518           -0.087
+clock tree after repair                    -0.515           -0.129
+clock tree after repair, datapath only                      -0.027
+global routing after repair                -1.250           -0.880
+worst refinement path at global routing    -1.250           -0.008
+overflowed edges at global routing         12               0
+hold at global routing, fast corner        -0.174           +0.032
+=========================================  ===============  ========
+
+The worst path before repair at detailed placement is the refinement's in
+both runs. fin-csa's worst after the tree is a reset bypass path
+(``rst_core_n`` to ``u_record.u_fifo.wr_room``), which the flow's session times
+and sign-off's func mode does not have (run record "Run r6a: the closure flow to GDS, with the ECO
+stage").
 
 Runs fin-band and fin-rg share their placement and tree, so those rows give
 fin-band's figures, and the global routing rows fin-rg's. The base read
