@@ -79,6 +79,7 @@ if {![file exists $out/regions.tcl]} {
   set by_region [dict create]
   set by_unit [dict create]
   set core_times {}
+  set skewed_times {}
   set named_times {}
   if {[dict exists $latencies clk_core]} {
     dict for {pin corners} [dict get $latencies clk_core] {
@@ -86,8 +87,21 @@ if {![file exists $out/regions.tcl]} {
         continue
       }
       set time [dict get $corners slow]
-      lappend core_times $time
-      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+
+      # Registers that the ECO stage delays on purpose stand apart from the tree's skew
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [[$other getInst] getName]
+        }
+      }
+      if {[string match eco_skew_* $driver]} {
+        lappend skewed_times [list $time [regsub -all {\\} [$inst getName] {}] $driver]
+      } else {
+        lappend core_times $time
+      }
       lassign [$inst getLocation] x y
       set x [expr {$x / double($dbu)}]
       set y [expr {$y / double($dbu)}]
@@ -131,12 +145,17 @@ if {![file exists $out/regions.tcl]} {
   if {[info exists ::env(CHECK_SKEW_MAX)]} {
     set register_skew_max $::env(CHECK_SKEW_MAX)
   }
+  foreach entry [lsort -real -index 0 $skewed_times] {
+    lassign $entry time name driver
+    puts [format "useful skew %9.3f ns  %s behind %s" [expr {$time * 1e9}] $name $driver]
+  }
   if {[llength $core_times] == 0} {
     result register_skew 0 "no clk_core register has an arrival at the slow corner"
   } else {
     set skew [expr {([tcl::mathfunc::max {*}$core_times] - [tcl::mathfunc::min {*}$core_times]) * 1e9}]
     result register_skew [expr {$skew <= $register_skew_max}] \
-      [format "clk_core skew over %d registers %.3f ns at the slow corner, target %.2f ns" [llength $core_times] $skew $register_skew_max]
+      [format "clk_core skew over %d registers %.3f ns at the slow corner, target %.2f ns (%d registers with useful skew apart)" \
+         [llength $core_times] $skew $register_skew_max [llength $skewed_times]]
   }
 }
 
