@@ -36,6 +36,24 @@ Checks made before the run:
 
 The base revision reads none of these files, and its netlist is unchanged.
 
+Coverage and mutants on the new RTL
+-----------------------------------
+
+``signoff run signoff/pex_final.toml --only coverage,mutants -j 1`` at commit
+a97826b (RTL of 64b6e39)::
+
+  PASS  coverage     3 of 3 items passed, 163 s
+  PASS  mutants      2 of 2 items passed, 1506 s
+
+Lines 99.41% and branches 98.43%. The mutants check caught 27 of 30 (90%, at
+least 85%) and 17 of 20 in control logic (85%, at least 70%). Its draw put
+mutants into ``pex_carry_add``, ``pex_split_add`` and the refinement's new
+wiring, and the benches caught every one of them. The six survivors are those
+that the design specification, section Known weaknesses, already explains
+(lane 0's ``in_valid`` reset, the bank's saturation sign, lane 1's clock-gate
+clock, lane 1's ``sum_valid``, the winner's ``take_first`` and ``lane_live``),
+under this run's own numbers (1, 2, 17, 90, 103 and 109).
+
 Run
 ---
 
