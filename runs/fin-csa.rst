@@ -105,3 +105,37 @@ stage").
 Runs fin-band and fin-rg share their placement and tree, so those rows give
 fin-band's figures, and the global routing rows fin-rg's. The base read
 -0.969 ns at global routing on the same flow (runs rel-base and rel-base-6).
+
+Detailed routing
+----------------
+
+``make ... ROUTE_DESPITE_GLOBAL=1 gds`` took 4,389 s for detailed routing
+(7 threads). The router reached 0 markers, and its antenna check found no net::
+
+  [INFO ANT-0002] Found 0 net violations.
+  detailed route markers 0
+  setup_wns_slow_ns -0.618
+  hold_wns_fast_ns -0.085
+  clk_core   slow       2.448     2.816     3.518     1.070     7964
+
+The worst paths on the flow's extraction, which equals sign-off's on the base
+(run rel-base-5)::
+
+  -0.618         2  u_subtract.held_z_q_reg/Q -> u_subtract.product_q_reg/D
+  -0.508         1  u_winner.lane_live_reg/Q -> u_winner.best_y_q_reg/D
+  -0.432         5  u_correlator.fill_buffer_reg/Q -> u_correlator.buffer_i_reg/D
+
+=============================  ==========  ==========  =================
+Figure (routed, extracted)     fin-rg      fin-csa     base (rel-base-6)
+=============================  ==========  ==========  =================
+setup, slow (ns)               -1.066      -0.618      -0.641
+setup TNS, slow (ns)           -74.662     -7.733      -9.315
+hold, fast (ns)                -0.067      -0.085      -0.005
+router markers                 0           0           0
+antenna nets (flow's check)    3           0           1
+=============================  ==========  ==========  =================
+
+No refinement endpoint is among the 47 that miss. The final revision now stands
+where the base stood before its ECO stage, which closed the base. The ECO stage
+(five rounds by default) started next and was still running when these
+figures were committed.

@@ -70,3 +70,5 @@ fin-rg-eco,4f9ea7c,ECO stage,-0.810,,-0.050,0,0,,final; ECO_ROUNDS=2 on fin-rg's
 signoff-fin-rg,4f9ea7c,sign-off (partial),-0.81018,,-0.046184,,,,final after fin-rg's ECO stage; antenna and electrical pass (failed only on pending rows then removed); slack open (25 endpoints; refinement DR-32; 2 scan hold paths -0.046); clocks open (2 pins 271.6 ps)
 fin-csa-place,64b6e39,detailed placement,-0.087,-0.581,-0.271,,,,final; carry-select adders in the refinement (DR-32); no refinement endpoint among the 16 failing; before repair -0.815 on u_refine.azimuth_first to partial (fin-band -2.276); start utilization 53.22%
 fin-csa,64b6e39,global route,-0.880,-38.271,0.032,0,,1245040,final; 0 overflowed edges; worst refinement path -0.008 (fin-rg -1.250); worst u_subtract.held_z_q to product_q as in the base; 7 threads 1186 s for the stage
+fin-csa-route,64b6e39,detailed route,-0.618,-7.733,-0.085,,0,,final; carry-select adders; 7 threads 4389 s; 0 markers; 0 antenna nets; no refinement endpoint among 47 failing; worst u_subtract.held_z_q to product_q; flow's extraction
+rel-base-6-route,6a0496d,detailed route,-0.641,-9.315,-0.005,0,0,,base from a clean checkout with an empty build folder; every stage equal to rel-base's figures; netlist identical; 7 threads; about 2 h 57 min from synthesis to the end of detailed routing

@@ -44,19 +44,22 @@ Release 1.0 is this commit's state. Neither revision has SIGNOFF PASS, so `signo
   corner (limit 150). No data pin misses its slew limit.
 
   Only the die-area goal is left, and it fails on a locked range that misstates the outline (pending). Of the own
-  scripts, the floorplan and scan check, the scan shift of all eight chains and the reset simulation pass, each with its self-test. The clock check fails its register-skew target of 0.30 ns (0.803 ns).
+  scripts, the floorplan and scan check, the scan shift of all eight chains and the reset simulation pass, each with its self-test. The clock check fails its register-skew target of 0.30 ns: 0.684 ns over the registers without useful
+  skew, 0.803 ns over all (its script at commit cf14562 on trial eco-f's database).
 - Final revision: not signed off. Its last whole sign-off run is fin-second's (commit 98a50a8): SIGNOFF FAIL with
-  23 checks passed, setup -1.294 ns, and pins and outline proved equal to the base's. Run fin-rg (commit 4f9ea7c)
-  repaired at global routing despite a few overflowed edges and routed the new netlist to 0 markers. On the flow's
-  extraction it reads -1.066 ns of setup, -0.102 ns of hold and 3 antenna nets (runs/fin-rg.rst). Its ECO stage then ran two rounds, with the ECO script of commit 4f9ea7c (before trial eco-f's
-  steps). A partial sign-off run on the result gives setup -0.810 ns on 25 endpoints, hold -0.046 ns on 2 scan
-  paths at the fast corner and 2 clock pins at 271.6 ps. Antenna and electrical pass. No whole sign-off run was made
-  on it, and the final's committed views are still fin-second's. The refinement's stage timing (DR-32) limits it. The RTL would need another pipeline stage there, within the 16
-  cycles that the turnaround allows.
-- One `make signoff` from a clean checkout for both levels has not been completed. It takes about 2.5 hours to
-  detailed routing, up to five ECO rounds of 20 to 55 minutes each, and a whole sign-off run of about 80 minutes
-  per level. The base's database was made stage by stage in clones, as above. Its first three ECO rounds
-  ran the script of commit 5eb0f26, and a clean build would run all five with the present one.
+  23 checks passed, setup -1.294 ns, and pins and outline proved equal to the base's. Runs fin-rg and fin-second
+  were limited by the refinement's first fit stage (DR-32), a carry chain through all 34 bits of D that missed
+  setup by 0.810 ns after fin-rg's ECO stage. The fit's subtractions and sum are now carry-select adders (commit
+  64b6e39), with the schedule unchanged. In run fin-csa, built from synthesis on that RTL, the refinement's worst
+  path reads -0.008 ns at global routing, which has no overflow and reads -0.880 ns overall (fin-rg: -1.250 ns
+  with 12 overflowed edges), worst in the subtraction's multiply as in the base (runs/fin-csa.rst). It routed to 0 markers and 0 antenna nets
+  at -0.618 ns of setup and -0.085 ns of hold on the flow's extraction, against the base's -0.641 ns at the same
+  stage (fin-rg: -1.066 ns). Its ECO stage was running at this commit's landing; no sign-off run has been made on it,
+  and the final's committed views are still fin-second's.
+- One `make signoff` from a clean checkout for both levels has not been completed. Run rel-base-6 runs the base's
+  steps of it from a clean checkout of commit 6a0496d with an empty build folder (runs/rel-base-6.rst). Every stage
+  through detailed routing repeated run rel-base's figures to the last digit (-0.641 ns, 0 markers), and its ECO
+  stage was running at this commit's landing. BASE_ECO
 
 ## Targets and results
 
@@ -65,20 +68,20 @@ Figures are from the slow corner (1.08 V, 125 C) with 5% OCV unless a row says o
 | Target | Requirement | Base revision (pex_base) | Final revision (pex_final) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN with 28 checks passed; only the goals check is open, on the die-area range that misstates the outline (pending) (trial eco-f, views commit db7f128, recorded) | SIGNOFF FAIL: 23 checks passed; slack open; clocks, antenna, electrical, mutants, rtl and goals fail (run fin-second, commit 98a50a8); run fin-rg routed a newer netlist, not signed off |
-| Setup, clk_core | >= 0 | +0.0434 ns, met (eco-f; 31 registers given useful skew in rel-base-5's rounds); +0.0233 ns in rel-base-5 | -0.810 ns on 25 endpoints after two ECO rounds (fin-rg, partial sign-off run); -1.294 ns in fin-second |
+| Setup, clk_core | >= 0 | +0.0434 ns, met (eco-f; 31 registers given useful skew in rel-base-5's rounds); +0.0233 ns in rel-base-5 | -0.880 ns at global routing on the RTL with carry-select adders, refinement -0.008 ns (fin-csa, commit 64b6e39; no ECO stage yet); -0.810 ns on 25 endpoints after two ECO rounds on the earlier RTL (fin-rg, partial sign-off run); -1.294 ns in fin-second |
 | Hold, both corners, both modes | >= 0 | met, +0.0185 ns (eco-f) | -0.046 ns fast, 2 scan paths (fin-rg, partial sign-off run); -0.282 ns in fin-second |
 | Clock-pin slew, typical corner | 150 ps | 119.5 ps, met; clk_core port-register skew 0.265 ns, met (limit 0.5) (eco-f); rel-base-5 had 180.5 ps and 0.533 ns | 271.6 ps on 2 of 8,049 pins (fin-rg, partial sign-off run); 573.8 ps on 54 in fin-second |
 | Static IR drop | 3% per rail | pass, fed at the crossings of an assumed chip TopMetal2 grid (eco-f) | pass, same feed (fin-second) |
 | DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (eco-f) | clean (fin-second) |
 | Antennas | none | none (eco-f) | none (fin-rg, partial sign-off run); 1 net in fin-second |
-| Path turnaround (cycles per path - 16384 / lanes) | at most 100 base, 116 final | 65.7 (5,527 cycles, 3 lanes; bench, eco-f) | 80.7 (5,542 cycles, 3 lanes; bench of level pex_final at commit c28a484) |
+| Path turnaround (cycles per path - 16384 / lanes) | at most 100 base, 116 final | 65.7 (5,527 cycles, 3 lanes; bench, eco-f) | 80.7 (5,542 cycles, 3 lanes; bench of level pex_final at commit 64b6e39) |
 | Beamscan lanes | 3 to 6 | 3 | 3 |
-| Cells (synthesis, without ABC buffers) | about 30,500 base, 33,000 final | 52,515 | 57,026 (+8.6%) |
-| Starting utilization | 48% base, about 52% final | 48.79% (`make check-floorplan`, r6a) | 53.14% (`make check-floorplan`, fin-first) |
+| Cells (synthesis, without ABC buffers) | about 30,500 base, 33,000 final | 52,515 | 56,995 (+8.5%; fin-csa, commit 64b6e39) |
+| Starting utilization | 48% base, about 52% final | 48.79% (`make check-floorplan`, r6a) | 53.22% (`make check-floorplan`, fin-csa) |
 | Outline | 3:2, fixed at RTL freeze | 2,343.36 x 1,562.24 um | the same; pins and outline proved equal to the base's by `[frozen]` (fin-second) |
 | Scan shift, all eight chains | passes | passes, all eight chains (`make check-scan-shift`, eco-f) | passes (fin-second) |
 | No unknown control output after reset | passes | passes (`make check-reset-x`, eco-f) | passes (fin-second) |
-| Clock skew over the registers (own check) | 0.30 ns aimed at | 0.803 ns at the slow corner, which fails the check; every SRAM clock pin 0 to 0.30 ns ahead of its capture registers (`make check-clocks`, eco-f) | 0.796 ns; three u_bank[0] SRAM clock pins up to 0.143 ns late (fin-second) |
+| Clock skew over the registers (own check) | 0.30 ns aimed at | 0.684 ns at the slow corner over the 7,189 registers without useful skew (0.803 ns over all 7,220), which fails the check; every SRAM clock pin 0 to 0.30 ns ahead of its capture registers (`make check-clocks`, eco-f; the skew split by the check of commit cf14562) | 0.796 ns; three u_bank[0] SRAM clock pins up to 0.143 ns late (fin-second) |
 
 Runs are recorded in `runs/` (eco-f.rst, fin-rg.rst, rel-base-5.rst, useful-skew.rst, fin-band.rst, rel-base-3.rst, eco-apart.rst, rel-base-2.rst, route-r6a.rst, eco-trials.rst, eco-rounds.rst, rel-base.rst, rel-final.rst,
 fin-first.rst, fin-second.rst, closure-trials.rst and the table runs.csv).
@@ -149,17 +152,17 @@ Open:
 - The ECO stage's chain removal takes out nearly every buffer that setup repair inserts (121 of 131 in rel-base,
   117 of 117 in r6f), because it removes any rebuffer cell that a buffer drives through a net of one load, not only
   chains of them; setup repair is then in effect sizing only.
-- Clock skew over the registers: 0.803 ns against the 0.30 ns aimed at (trial eco-f, the useful skew of 31
-  registers included); the own clock check fails. The trunk that the plan asks for is not built. The final revision has 54 clock-pin slew
-  misses (fin-second, no ECO stage).
-- The final revision: its new netlist (commit 059aa40) reached global routing with 86 edges of overflow and
-  -2.250 ns (run rel-final), where band M was packed to 78-80%. With band M thinned (run fin-band) it read -1.866 ns
-  before repair with one edge still over. Repaired despite that edge (run fin-rg, commit 4f9ea7c), it reached
-  -1.250 ns at global routing with 12 edges over by one track beside the steering SRAM. It then routed to 0 markers
-  at -1.066 ns on the flow's extraction, with 3 antenna nets. After two ECO rounds, a partial sign-off run reads -0.810 ns, worst from
-  `u_refine.azimuth_first` to `u_refine.denominator[33]` (runs/fin-rg.rst). Also open: its `rtl` check, which passes on that netlist after synthesis but has not run on a layout of it; the
-  refinement's timing (DR-32, about 35 cells of logic from `u_refine.azimuth_first` to `partial`); its placed
-  utilization of 63.52% (at most 62%).
+- Clock skew over the registers: 0.684 ns against the 0.30 ns aimed at over the registers without useful skew,
+  0.803 ns with the 31 that the ECO stage delays on purpose (trial eco-f). The own clock check fails. Its ends are
+  lane 0's gated clock branch (2.415 ns) and leaves by `u_bank[0]` and the ECO stage's own buffers for far
+  registers (3.05 to 3.10 ns). The trunk that the plan asks for is not built. The check keeps a register out of the
+  item by the name of its clock driver (`eco_skew_*`) and prints each such register, so a register put behind a
+  buffer of that name by other means would also be left out.
+- The final revision: runs rel-final, fin-band and fin-rg on the netlist of commit 059aa40 reached -1.250 ns at
+  global routing at best, and -0.810 ns after fin-rg's two ECO rounds, worst from `u_refine.azimuth_first` to
+  `u_refine.denominator[33]` (runs/fin-rg.rst). Run fin-csa on the carry-select RTL is described above. Also open:
+  its `rtl` check, which passes on the synthesized netlist but has not run on a layout of it; its clock-pin slew
+  (2 pins at 271.6 ps after fin-rg's ECO stage); and every check that needs its ECO stage and a whole sign-off run.
 - The flow's own session times the reset pins through the test-mode bypass against the functional 8 ns bound (see
   runs/route-r6a.rst).
 - `make ci` took 22.5 minutes in CI at the last landing (1,347 s). A rehearsal of `.ci/run` on a clean clone with
