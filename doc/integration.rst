@@ -484,4 +484,7 @@ abstract was not checked by DRC or LVS in a chip's context. The GDS is the
 flow's, and sign-off's DRC and LVS found it clean on run r6a (signoff-r6a). The views of the final revision in ``views/pex_final``
 were built from run fin-second, its detailed-routed database without the ECO
 stage, so they carry its setup and hold misses (see the README); sign-off's
-``rebuilt`` check passed on them in that run.
+``rebuilt`` check passed on them in that run. The final revision's RTL has
+changed inside the refinement since then (carry-select adders, commit
+64b6e39), and no views have been built from a layout of it yet. Its ports and
+pin positions are unchanged, so only the timing of these views is stale.
