@@ -487,4 +487,5 @@ stage, so they carry its setup and hold misses (see the README); sign-off's
 ``rebuilt`` check passed on them in that run. The final revision's RTL has
 changed inside the refinement since then (carry-select adders, commit
 64b6e39), and no views have been built from a layout of it yet. Its ports and
-pin positions are unchanged, so only the timing of these views is stale.
+pin positions are unchanged, but the timing and the abstract's obstructions of
+these views come from fin-second's layout.
