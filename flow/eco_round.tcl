@@ -403,6 +403,16 @@ proc legalize_changed_cells {before limit} {
       lassign [dict get $before $name] master old_x old_y
       puts [format "legalization took resized %s %.1f um away: back to %s at its place" $name $distance $master]
       $inst swapMaster [[ord::get_db] findMaster $master]
+
+      # Take the orientation of the row at the old place too. Put back with the orientation of the row that
+      # legalization had moved it to, a cell has its supply pins on the other rails, and in run rel-base-6 the fill
+      # stage then found 11 cells off the VDD grid (PSM-0069), while check_placement passed.
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $old_y && [$box xMin] <= $old_x && $old_x < [$box xMax]} {
+          $inst setOrient [$row getOrient]
+        }
+      }
       $inst setLocation $old_x $old_y
       $inst setPlacementStatus LOCKED
       lappend unchanged $inst
