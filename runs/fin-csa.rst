@@ -136,6 +136,57 @@ antenna nets (flow's check)    3           0           1
 =============================  ==========  ==========  =================
 
 No refinement endpoint is among the 47 that miss. The final revision now stands
-where the base stood before its ECO stage, which closed the base. The ECO stage
-(five rounds by default) started next and was still running when these
-figures were committed.
+where the base stood before its ECO stage, which closed the base.
+
+ECO stage
+---------
+
+The stage runs the present ECO script (that of trial eco-f), five rounds at
+most. Its first rounds::
+
+  eco: 9_route reads a worst slack of -0.6177210029444226 ns and 43 electrical misses
+  round 1: 3 clock buffers moved to loads across an SRAM
+  round 1: 14 buffers for far register clock pins
+  round 1: useful skew on 31 failing endpoint registers
+  round 1: 18 resized cells back to their old master and place
+  eco: round 1: overflow 0, router markers 0, antenna nets 0
+  eco: round 1 reads a worst slack of -0.25323210911627464 ns and 1 electrical misses against -0.6177210029444226 ns and 43 in 9_route
+  round 2: 2 clock buffers moved to loads across an SRAM
+  round 2: useful skew on 15 failing endpoint registers
+  round 2: 17 resized cells back to their old master and place
+  eco: round 2: overflow 0, router markers 0, antenna nets 0
+  eco: round 2 reads a worst slack of -0.06983036568860086 ns and 1 electrical misses against -0.25323210911627464 ns and 1 in 9_eco_round_1
+
+=====================  ==========  ==========  ==========  ==================
+Database (extracted)   setup (ns)  hold slow   hold fast   electrical misses
+=====================  ==========  ==========  ==========  ==================
+9_route                -0.618      -0.129      -0.085      43
+round 1                -0.253      +0.014      -0.070      1 (clock pin)
+round 2                -0.070      +0.006      +0.013      1 (clock pin)
+round 3                -0.073      +0.047      +0.039      1 (clock pin)
+round 4                -0.069      +0.047      +0.038      1 (clock pin)
+round 5                (crashed)
+=====================  ==========  ==========  ==========  ==================
+
+After round 2, 7 endpoints miss, 5 of them ``u_correlator.fill_buffer`` to
+``buffer_i`` (a control register with a wide fanout), and hold is met at both
+corners. Rounds 3 and 4 did not move that path, and after round 4 only it
+misses (5 endpoints, -0.069 ns). Round 5 stopped in OpenROAD's repair, in the
+global router's pin positions for a buffered net, and the stage kept round 4::
+
+  Signal 11 received
+   2# grt::GlobalRouter::getPinGridPositions(odb::dbNet*) in /usr/local/bin/openroad.bin
+   3# rsz::Resizer::makeBufferedNetGroute(sta::Pin const*, sta::Scene const*) in /usr/local/bin/openroad.bin
+  eco: the stage keeps 9_eco_round_4, worst slack -0.06921574620478575 ns, 1 electrical misses
+
+The fill stage then failed its supply check, as in run rel-base-6 and for the
+same cause (cells put back after legalization with the wrong orientation; see
+run record "Run rel-base-6: the base revision from a clean checkout")::
+
+  [ERROR PSM-0069] Check connectivity failed on VDD.
+
+So this run has no filled database, no GDS and no views, and its ECO stage
+must be made again with the corrected put-back. Its ECO figures come from
+databases with those flipped cells, and a stage with the corrected put-back
+will not repeat them exactly. The remaining miss is ``fill_buffer`` to ``buffer_i`` in the
+correlator, whose RTL is the frozen base's.

@@ -72,3 +72,5 @@ fin-csa-place,64b6e39,detailed placement,-0.087,-0.581,-0.271,,,,final; carry-se
 fin-csa,64b6e39,global route,-0.880,-38.271,0.032,0,,1245040,final; 0 overflowed edges; worst refinement path -0.008 (fin-rg -1.250); worst u_subtract.held_z_q to product_q as in the base; 7 threads 1186 s for the stage
 fin-csa-route,64b6e39,detailed route,-0.618,-7.733,-0.085,,0,,final; carry-select adders; 7 threads 4389 s; 0 markers; 0 antenna nets; no refinement endpoint among 47 failing; worst u_subtract.held_z_q to product_q; flow's extraction
 rel-base-6-route,6a0496d,detailed route,-0.641,-9.315,-0.005,0,0,,base from a clean checkout with an empty build folder; every stage equal to rel-base's figures; netlist identical; 7 threads; about 2 h 57 min from synthesis to the end of detailed routing
+fin-csa-eco,64b6e39,ECO stage then fill,-0.0692,,0.0384,0,0,,final; 5 rounds: -0.253 -0.070 -0.073 -0.069 then round 5 crashed (SIGSEGV in grt getPinGridPositions from rsz makeBufferedNetGroute); kept round 4; only u_correlator.fill_buffer to buffer_i misses (5 endpoints); fill stage failed PSM-0069 (cells put back after legalization kept a flipped orientation)
+rel-base-6-eco,6a0496d,ECO stage then fill,0.0351,,0.0261,0,0,,base from the clean checkout; rounds -0.167 -0.075 +0.035 then round 4 crashed (SIGSEGV in rsz SwapPinsMove via grt addDirtyNet); kept round 3 (3 clock-pin misses by the stage's own bound); fill stage failed PSM-0069 on 11 cells put back after legalization with a flipped orientation; no views or sign-off

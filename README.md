@@ -54,12 +54,19 @@ Release 1.0 is this commit's state. Neither revision has SIGNOFF PASS, so `signo
   path reads -0.008 ns at global routing, which has no overflow and reads -0.880 ns overall (fin-rg: -1.250 ns
   with 12 overflowed edges), worst in the subtraction's multiply as in the base (runs/fin-csa.rst). It routed to 0 markers and 0 antenna nets
   at -0.618 ns of setup and -0.085 ns of hold on the flow's extraction, against the base's -0.641 ns at the same
-  stage (fin-rg: -1.066 ns). Its ECO stage was running at this commit's landing; no sign-off run has been made on it,
-  and the final's committed views are still fin-second's.
-- One `make signoff` from a clean checkout for both levels has not been completed. Run rel-base-6 runs the base's
+  stage (fin-rg: -1.066 ns). Its ECO stage took it to -0.069 ns in four rounds, with hold met (+0.038 ns) and only
+  `u_correlator.fill_buffer` to `buffer_i` missing (5 endpoints). Round 5 crashed in OpenROAD's repair, and the
+  fill stage failed its supply check for the same cause as the base's (below), so the run has no GDS. No sign-off
+  run has been made on it, and the final's committed views are still fin-second's.
+- One `make signoff` from a clean checkout for both levels has not been completed. Run rel-base-6 ran the base's
   steps of it from a clean checkout of commit 6a0496d with an empty build folder (runs/rel-base-6.rst). Every stage
-  through detailed routing repeated run rel-base's figures to the last digit (-0.641 ns, 0 markers), and its ECO
-  stage was running at this commit's landing. BASE_ECO
+  through detailed routing repeated run rel-base's figures to the last digit (-0.641 ns, 0 markers). Its ECO stage
+  met timing in round 3 (setup +0.035 ns, hold +0.026 ns on the flow's extraction), and round 4 crashed in
+  OpenROAD's pin swap, so the stage kept round 3. The fill stage then failed its supply check (PSM-0069): 11 cells
+  that the rounds had put back after legalization moved them kept the orientation of the row that they had been
+  moved to, so their VDD pins lay on VSS rails. The put-back now restores the orientation too (flow/eco_round.tcl),
+  and the ECO stage must be made again on rel-base-6's routed database. A first round with the correction
+  (trial ecofix) left every cell on the VDD grid.
 
 ## Targets and results
 
@@ -68,8 +75,8 @@ Figures are from the slow corner (1.08 V, 125 C) with 5% OCV unless a row says o
 | Target | Requirement | Base revision (pex_base) | Final revision (pex_final) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN with 28 checks passed; only the goals check is open, on the die-area range that misstates the outline (pending) (trial eco-f, views commit db7f128, recorded) | SIGNOFF FAIL: 23 checks passed; slack open; clocks, antenna, electrical, mutants, rtl and goals fail (run fin-second, commit 98a50a8); run fin-rg routed a newer netlist, not signed off |
-| Setup, clk_core | >= 0 | +0.0434 ns, met (eco-f; 31 registers given useful skew in rel-base-5's rounds); +0.0233 ns in rel-base-5 | -0.880 ns at global routing on the RTL with carry-select adders, refinement -0.008 ns (fin-csa, commit 64b6e39; no ECO stage yet); -0.810 ns on 25 endpoints after two ECO rounds on the earlier RTL (fin-rg, partial sign-off run); -1.294 ns in fin-second |
-| Hold, both corners, both modes | >= 0 | met, +0.0185 ns (eco-f) | -0.046 ns fast, 2 scan paths (fin-rg, partial sign-off run); -0.282 ns in fin-second |
+| Setup, clk_core | >= 0 | +0.0434 ns, met (eco-f; 31 registers given useful skew in rel-base-5's rounds); +0.0233 ns in rel-base-5 | -0.069 ns on 5 endpoints after four ECO rounds on the RTL with carry-select adders, flow's extraction; -0.618 ns routed, refinement -0.008 ns at global routing (fin-csa, commit 64b6e39; fill stage failed, not signed off); -0.810 ns on 25 endpoints after two ECO rounds on the earlier RTL (fin-rg, partial sign-off run); -1.294 ns in fin-second |
+| Hold, both corners, both modes | >= 0 | met, +0.0185 ns (eco-f) | +0.038 ns fast after fin-csa's ECO rounds (flow's extraction, not signed off); -0.046 ns fast, 2 scan paths (fin-rg, partial sign-off run); -0.282 ns in fin-second |
 | Clock-pin slew, typical corner | 150 ps | 119.5 ps, met; clk_core port-register skew 0.265 ns, met (limit 0.5) (eco-f); rel-base-5 had 180.5 ps and 0.533 ns | 271.6 ps on 2 of 8,049 pins (fin-rg, partial sign-off run); 573.8 ps on 54 in fin-second |
 | Static IR drop | 3% per rail | pass, fed at the crossings of an assumed chip TopMetal2 grid (eco-f) | pass, same feed (fin-second) |
 | DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (eco-f) | clean (fin-second) |
@@ -163,6 +170,9 @@ Open:
   `u_refine.denominator[33]` (runs/fin-rg.rst). Run fin-csa on the carry-select RTL is described above. Also open:
   its `rtl` check, which passes on the synthesized netlist but has not run on a layout of it; its clock-pin slew
   (2 pins at 271.6 ps after fin-rg's ECO stage); and every check that needs its ECO stage and a whole sign-off run.
+- OpenROAD crashed in two ECO rounds of this landing's runs, each time inside `repair_timing`: in a pin swap
+  (`SwapPinsMove`, run rel-base-6's round 4) and in the global router's pin positions for a buffered net (run
+  fin-csa's round 5). The stage kept the round before each, as it is written to. Neither crash is worked round.
 - The flow's own session times the reset pins through the test-mode bypass against the functional 8 ns bound (see
   runs/route-r6a.rst).
 - `make ci` took 22.5 minutes in CI at the last landing (1,347 s). A rehearsal of `.ci/run` on a clean clone with
