@@ -198,9 +198,9 @@ flow through global placement (not timing-driven there: `PLACE_TIMING_DRIVEN=0`)
 placed database, and the floorplan check with its self-test on the legalized placement. The function checks run beside the flow, and the early run beside the
 floorplan check, with about 15 threads at once. `.ci/run` installs the packages it needs and calls it.
 
-`make signoff` rebuilds both revisions from the checkout to GDS, the ECO stage included (about four hours for
-the base with `FLOW_THREADS=14` and one ECO round in run rel-base; the stage's default is five rounds, up to an
-hour each, and it stops early once timing and its electrical counts are met; each round runs in an OpenROAD process of its own and each routed database is extracted in another,
+`make signoff` rebuilds both revisions from the checkout to GDS, the ECO stage included (about three hours from
+synthesis to detailed routing for the base with `FLOW_THREADS=7` in run rel-base-6; the ECO stage's default is
+five rounds of 25 to 55 minutes each, and it stops early once timing and its electrical counts are met; each round runs in an OpenROAD process of its own and each routed database is extracted in another,
 and a round that fails or leaves router markers or antenna nets is not taken, the stage keeping the last clean
 database), builds their views, runs `signoff run signoff/LEVEL.toml` on each (about 80 minutes, most of it
 DRC) and then every own script with its self-test. Only SIGNOFF PASS from that command, with every own script
