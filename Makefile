@@ -88,7 +88,9 @@ ifneq ($(PIN_SOURCE),)
 $(PIN_SOURCE): FORCE
 	$(MAKE) RUN=pex_base floorplan
 endif
-$(OUT)/2_floorplan.odb: $(OUT)/floorplan.stamp $(OUT)/1_synth.v $(OUTLINE)
+# The outline file is order-only: the floorplan stamp hashes its content, and its date in a fresh checkout must
+# not redo the floorplan and every stage after it
+$(OUT)/2_floorplan.odb: $(OUT)/floorplan.stamp $(OUT)/1_synth.v | $(OUTLINE)
 	$(TIME) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(OUT)/logs/2_floorplan.log
 $(OUT)/3_scan.odb: $(OUT)/scan.stamp $(OUT)/2_floorplan.odb
 	$(TIME) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(OUT)/logs/3_scan.log
