@@ -175,10 +175,8 @@ Open:
   fin-csa's round 5). The stage kept the round before each, as it is written to. Neither crash is worked round.
 - The flow's own session times the reset pins through the test-mode bypass against the functional 8 ns bound (see
   runs/route-r6a.rst).
-- `make ci` took 22.5 minutes in CI at the last landing (1,347 s). A rehearsal of `.ci/run` on a clean clone with
-  an empty HOME, at commit f676d5c, passed in 26.8 minutes (1,606 s). It ran beside a whole sign-off run and the
-  final revision's ECO stage on the same machine. The commits after it change records, the views, the pending list,
-  the docs and `scripts/view_arcs.py`, none of which `make ci` runs. The aim of 20 minutes is not met.
+- CI time: `.ci/run` (which calls `make ci`) passed in 851 s (14.2 minutes) in CI at the landing of commit 9aff9a6,
+  within the 20-minute aim; the landing before took 1,347 s. No later CI time is on record here.
 
 Every miss of the base revision stands in `signoff/pending` with its figure and cause. Under the project's own key
 `clock_check` stands the clock check's skew target.
