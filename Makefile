@@ -35,6 +35,9 @@ export PLACE_REPAIR_TIMING
 # Timing-driven global placement; CI leaves it out to save about a quarter of an hour
 PLACE_TIMING_DRIVEN ?= 1
 export PLACE_TIMING_DRIVEN
+# Leaf balancing of the clock tree after clock tree synthesis (flow/clock_balance.tcl); off in the release flow
+CTS_BALANCE ?= 0
+export CTS_BALANCE
 
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -threads 8 -exit

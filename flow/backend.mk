@@ -19,7 +19,7 @@ gds: $(OUT)/10_final.gds
 
 # The tree's stamp hashes the placed database itself, so a new placement or a new copy reruns it
 $(OUT)/cts.stamp: $(PLACED) FORCE
-	$(call stamp,$@,$(BACKEND_COMMON) flow/scan_chains.tcl flow/cts.tcl $(PLACED),,)
+	$(call stamp,$@,$(BACKEND_COMMON) flow/scan_chains.tcl flow/cts.tcl flow/clock_balance.tcl $(PLACED),$(CTS_BALANCE),)
 $(OUT)/route_global.stamp: $(OUT)/cts.stamp FORCE
 	$(call stamp,$@,$(BACKEND_COMMON) flow/route_global.tcl,,$<)
 $(OUT)/route.stamp: $(OUT)/route_global.stamp FORCE

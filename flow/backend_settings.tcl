@@ -28,6 +28,15 @@ set cts_buffer_distance 200
 # Register clock pins on upper tree nets wider than this (um) get a buffer of their own
 set cts_trunk_span 150
 set cts_sink_buffer sg13g2_buf_8
+# Leaf balancing after the tree, where CTS_BALANCE=1 (flow/clock_balance.tcl): band round the mean (ns), reach of a
+# new source net and of a clock gate copy's source (um), passes, and the delay buffer for early leaves. In trials on
+# run rel-base-6's tree, 0.08 ns, 150 um (300 for late leaves) and 300 um took the skew from 0.515 to 0.347 ns; a
+# 700 um reach for gate copies loaded the upper nets and left 0.48 ns after two passes (runs/cts-balance.rst).
+set cts_balance_band 0.08
+set cts_balance_reach 150
+set cts_balance_clone_reach 300
+set cts_balance_passes 4
+set cts_balance_delay_buffer sg13g2_buf_2
 
 # SRAM clock pins join the register tree this far ahead of their DOUT capture registers (ns at the slow corner)
 set sram_clock_lead 0.15

@@ -76,6 +76,17 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Leaf balancing of clk_core (flow/clock_balance.tcl), before the SRAM pins take their lead from the registers at
+# their DOUT. Off unless CTS_BALANCE=1: trial cts-balance (runs/cts-balance.rst) took the skew after the tree from
+# 0.517 to 0.351 ns, but no routed run or sign-off run has been made with it yet.
+if {[info exists ::env(CTS_BALANCE)] && $::env(CTS_BALANCE) eq "1"} {
+  source flow/clock_balance.tcl
+  balance_clock_leaves clk_host $cts_balance_band $cts_balance_reach $cts_balance_clone_reach $cts_balance_passes \
+    $cts_balance_delay_buffer
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Hang each SRAM clock pin on a tree net that arrives a little before the registers at its DOUT. Where no such
 # net with a free load lies within reach, the pin gets a buffer of its own, placed at the net's driver, from a net
 # further up. The buffer's delay is measured and the choice made again until the pin's lead falls in range: in an
