@@ -101,6 +101,21 @@ proc balance_spread {label skip_clock} {
   return $mean
 }
 
+# The nearest candidate {net arrival distance} within reach (database units) whose driver arrives between
+# want - early and want + late (s), skipping the nets named in skip and the nets driven by a leaf in movers
+proc balance_pick {candidates reach want early late skip movers} {
+  foreach candidate $candidates {
+    lassign $candidate net arrival distance
+    if {$distance > $reach} break
+    if {[dict exists $skip [$net getName]]} continue
+    if {[dict exists $movers [[[balance_driver $net] getInst] getName]]} continue
+    if {$arrival >= $want - $early && $arrival <= $want + $late} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
 proc balance_clock_leaves {skip_clock band reach clone_reach passes delay_buffer} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -132,18 +147,10 @@ proc balance_clock_leaves {skip_clock band reach clone_reach passes delay_buffer
         dict set below [$net getName] 1
       }
       set late [expr {$m > $mean}]
-      set choice ""
-      foreach candidate [tree_net_candidates $root $x $y] {
-        lassign $candidate net arrival distance
-        if {$distance > $reach * $dbu * ($late ? 2 : 1)} break
-        if {$net eq $current || [dict exists $below [$net getName]] || [dict exists $used [$net getName]]} continue
-        if {[dict exists $movers [[[balance_driver $net] getInst] getName]]} continue
-        # The wire to the new driver adds delay: aim a little early
-        if {$arrival >= $want - 0.06e-9 && $arrival <= $want + 0.01e-9} {
-          set choice $candidate
-          break
-        }
-      }
+      # The wire to the new driver adds delay: aim a little early
+      set skip [dict merge $used $below [dict create [$current getName] 1]]
+      set choice [balance_pick [tree_net_candidates $root $x $y] [expr {$reach * $dbu * ($late ? 2 : 1)}] $want \
+                    0.06e-9 0.01e-9 $skip $movers]
       if {$choice ne ""} {
         set net [lindex $choice 0]
         dict set used [$net getName] 1
@@ -158,16 +165,8 @@ proc balance_clock_leaves {skip_clock band reach clone_reach passes delay_buffer
         set gate_delay [expr {[pin_arrival [timer_pin [$gate findITerm GCLK]] slow] - [pin_arrival [timer_pin $gate_clk] slow]}]
         set want_clk [expr {$want - $gate_delay}]
         set upper [balance_domain_root [$gate_clk getNet]]
-        set clone_choice ""
-        foreach candidate [tree_net_candidates [$upper getName] $x $y] {
-          lassign $candidate net arrival distance
-          if {$distance > $clone_reach * $dbu} break
-          if {[dict exists $used [$net getName]]} continue
-          if {$arrival >= $want_clk - 0.08e-9 && $arrival <= $want_clk + 0.01e-9} {
-            set clone_choice $candidate
-            break
-          }
-        }
+        set clone_choice [balance_pick [tree_net_candidates [$upper getName] $x $y] [expr {$clone_reach * $dbu}] \
+                            $want_clk 0.08e-9 0.01e-9 $used {}]
         if {$clone_choice ne ""} {
           set net [lindex $clone_choice 0]
           dict set used [$net getName] 1
