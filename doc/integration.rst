@@ -165,21 +165,25 @@ Clocks and resets
      - 124.8 MHz (8.0128 ns)
      - 25 MHz (40 ns)
      - 250 ps
-     - 2.21 to 3.01 ns, 1.01 to 1.36 ns
+     - base 2.20 to 3.02 ns, 1.00 to 1.36 ns; final 2.36 to 3.40 ns, 1.04 to 1.53 ns
    * - ``clk_host``
      - 50 MHz (20 ns)
      - 25 MHz (40 ns)
      - 500 ps
-     - 0.76 to 1.17 ns, 0.36 to 0.55 ns
+     - base 0.76 to 1.17 ns, 0.36 to 0.54 ns; final 1.10 to 1.79 ns, 0.50 to 0.88 ns
 
 Hold uncertainty is 50 ps on both clocks. The two clocks are asynchronous to
 each other, and they meet inside the block only at the record FIFO and the
 reset requests. ``clk_core`` is the 499.2 MHz chip rate divided by four. The ingress
 budgets below count against the block's own ``clk_core``, so the channel
 estimator must be clocked by the same divided clock or a known phase of it.
-The insertion delays are the clock-tree arcs of the base's Liberty views
-(functional mode, first table entry), as trial eco-f's fifth ECO round gave
-them (views commit db7f128, printed by ``scripts/view_arcs.py``).
+The insertion delays are the clock-tree arcs of each revision's Liberty views
+(functional mode, first table entry) from runs rel-base-7 and fin-csa-2 (views
+commit 105c35d, printed by ``scripts/view_arcs.py``). The final revision's
+are longer and wider, ``clk_host``'s most: its tree was built on its own
+placement, and the two revisions' trees are not matched to each other, so a
+chip that takes either revision must balance its clock tree to the views of
+the revision that it takes.
 
 The port budgets in the constraints count from the mean clock arrival at the
 block's registers, not from the clock pin. The Liberty views contain the
@@ -428,7 +432,7 @@ and input slews apply instead. The models contain the port arcs, the clock
 insertion delays and setup and hold at the inputs. Paths that start and end
 inside the block are not in them.
 
-.. list-table:: Selected arcs of the base's functional views (ns), views commit db7f128
+.. list-table:: Selected arcs of the functional views (ns), base / final, views commit 105c35d
    :header-rows: 1
 
    * - Arc
@@ -436,25 +440,25 @@ inside the block are not in them.
      - Typical
      - Fast
    * - ``cir_data`` setup to ``clk_core``, worst bit
-     - -0.18
-     - -0.20
-     - -0.20
+     - -0.15 / -0.85
+     - -0.18 / -0.57
+     - -0.18 / -0.41
    * - ``cir_data`` hold from ``clk_core``, worst bit
-     - 2.04
-     - 1.33
-     - 0.94
+     - 2.03 / 2.04
+     - 1.33 / 1.27
+     - 0.93 / 0.85
    * - ``clk_core`` to ``cir_ready``, 10 fF
-     - 3.57
-     - 2.29
-     - 1.57
+     - 3.55 / 3.38
+     - 2.28 / 2.09
+     - 1.56 / 1.38
    * - ``rec_ready`` setup to ``clk_host``
-     - 3.46
-     - 2.04
-     - 1.21
+     - 3.46 / 5.00
+     - 2.04 / 2.95
+     - 1.21 / 1.76
    * - ``clk_host`` to ``rec_data``, 20 fF, slowest bit
-     - 1.86
-     - 1.16
-     - 0.78
+     - 1.86 / 2.81
+     - 1.16 / 1.84
+     - 0.78 / 1.27
 
 ``scripts/view_arcs.py`` prints these from the three functional views. It
 takes the largest of any bit and either edge, and for the output arcs it

@@ -74,3 +74,9 @@ fin-csa-route,64b6e39,detailed route,-0.618,-7.733,-0.085,,0,,final; carry-selec
 rel-base-6-route,6a0496d,detailed route,-0.641,-9.315,-0.005,0,0,,base from a clean checkout with an empty build folder; every stage equal to rel-base's figures; netlist identical; 7 threads; about 2 h 57 min from synthesis to the end of detailed routing
 fin-csa-eco,64b6e39,ECO stage then fill,-0.0692,,0.0384,0,0,,final; 5 rounds: -0.253 -0.070 -0.073 -0.069 then round 5 crashed (SIGSEGV in grt getPinGridPositions from rsz makeBufferedNetGroute); kept round 4; only u_correlator.fill_buffer to buffer_i misses (5 endpoints); fill stage failed PSM-0069 (cells put back after legalization kept a flipped orientation)
 rel-base-6-eco,6a0496d,ECO stage then fill,0.0351,,0.0261,0,0,,base from the clean checkout; rounds -0.167 -0.075 +0.035 then round 4 crashed (SIGSEGV in rsz SwapPinsMove via grt addDirtyNet); kept round 3 (3 clock-pin misses by the stage's own bound); fill stage failed PSM-0069 on 11 cells put back after legalization with a flipped orientation; no views or sign-off
+rel-base-7-eco,9aff9a6,ECO stage then fill,0.0467,0.000,0.0246,0,0,,base; rel-base-6's clean-checkout clone brought to 9aff9a6 (put-back orientation fix); make redid only the ECO stage and later (stamps of earlier stages equal); rounds -0.169 -0.026 -0.018 +0.020 +0.047; kept round 5; no crash; 3 clock pins over the stage's own slow-corner bound; fill supply check passed
+signoff-rel-base-7,9aff9a6,sign-off (whole),0.046739,,0.020277,,0,1160663,recorded with --record; SIGNOFF OPEN 28 passed; only goals open (die-area range misstates the outline; pending); clock slew 127.8 ps; port skew 0.355 ns; IR 0.082%; mutants 86.7%
+fin-csa-2-eco,9aff9a6,ECO stage then fill,-0.0682,-0.157,0.0384,0,0,,final; fin-csa's clone brought to 9aff9a6; rounds -0.253 -0.069 -0.068 then round 4 crashed (SIGSEGV in rsz SizeUpMove via grt GRouteDbCbk::instItermsDirty); kept round 3; 5 endpoints u_correlator.fill_buffer to buffer_i; fill supply check passed
+signoff-fin-csa-2,9aff9a6,sign-off (whole),-0.068157,,0.038418,,0,1254952,final; recorded with --record; SIGNOFF FAIL 26 passed: rtl passed but its pending row remained (removed since); open: slack (-0.068 ns on 5 endpoints); clocks (1 pin 230.65 ps typical); goals (die area); frozen pins and outline pass; IR 0.067%; mutants 90.0%
+cts-balance-cts,07fba60,clock tree,-0.670,-40.865,0.008,,,,trial; base from rel-base-6's placement with leaf balancing (a clone branch whose flow equals commit 07fba60 with CTS_BALANCE=1); skew after the tree 0.517 to 0.351 ns (placement estimate); 131 leaves rehung 43 clock gate copies 107 delay buffers; worst data path -0.051 (rel-base-6 -0.028); 3 threads
+cts-balance-grt,07fba60,global route,-1.067,-63.704,0.009,3,,1154891,trial; own clock check 0.348 ns skew at global routing (rel-base-6 0.515); setup -1.067 against -0.969 and 3 overflowed edges against 0; not adopted

@@ -14,8 +14,8 @@ and pin list.
 
 ![Routed layout](doc/figures/routed.png)
 
-The routed picture shows the base revision of trial eco-f's fifth ECO round (flow commit 0061dfc, views commit
-db7f128, drawn by `flow/routed_image.py`): eight
+The routed picture shows the base revision from run rel-base-7, the database of its sign-off run (ECO stage at commit 9aff9a6, drawn
+from its GDS by `flow/routed_image.py`): eight
 512x32 CIR SRAMs (blue) in two columns of four rows facing each other across channels C1 and C2, the 64x64 steering
 SRAM in band M, the east region with the lanes, winner and record FIFO, the vertical TopMetal1 supply straps, and the
 empty keep-out at the south-east corner.
@@ -32,41 +32,37 @@ split between the banks and the lanes whose results it takes. No unit is guided 
 
 Release 1.0 is this commit's state. Neither revision has SIGNOFF PASS, so `signoff run --release` was not run.
 
-- Base revision: SIGNOFF OPEN with 28 checks passed. The database comes from three steps:
-  - run rel-base-2's routed stages;
-  - run rel-base-5's three ECO rounds (commit 5eb0f26);
-  - two more rounds in trial eco-f (commit 0061dfc), which cleared the last clock and electrical misses at their
-    causes (runs/eco-f.rst).
-
-  Trial eco-f then filled and streamed the database, built and committed its views (commit db7f128), and made a
-  whole sign-off run with `--record` (runs/signoff.csv). Setup is +0.0434 ns and hold +0.0185 ns in both modes at
-  every corner. Port-register skew is 0.265 ns (limit 0.5), and the worst clock pin sees 119.5 ps at the typical
-  corner (limit 150). No data pin misses its slew limit.
-
-  Only the die-area goal is left, and it fails on a locked range that misstates the outline (pending). Of the own
-  scripts, the floorplan and scan check, the scan shift of all eight chains and the reset simulation pass, each with its self-test. The clock check fails its register-skew target of 0.30 ns: 0.684 ns over the registers without useful
-  skew, 0.803 ns over all (its script at commit cf14562 on trial eco-f's database).
-- Final revision: not signed off. Its last whole sign-off run is fin-second's (commit 98a50a8): SIGNOFF FAIL with
-  23 checks passed, setup -1.294 ns, and pins and outline proved equal to the base's. Runs fin-rg and fin-second
-  were limited by the refinement's first fit stage (DR-32), a carry chain through all 34 bits of D that missed
-  setup by 0.810 ns after fin-rg's ECO stage. The fit's subtractions and sum are now carry-select adders (commit
-  64b6e39), with the schedule unchanged. In run fin-csa, built from synthesis on that RTL, the refinement's worst
-  path reads -0.008 ns at global routing, which has no overflow and reads -0.880 ns overall (fin-rg: -1.250 ns
-  with 12 overflowed edges), worst in the subtraction's multiply as in the base (runs/fin-csa.rst). It routed to 0 markers and 0 antenna nets
-  at -0.618 ns of setup and -0.085 ns of hold on the flow's extraction, against the base's -0.641 ns at the same
-  stage (fin-rg: -1.066 ns). Its ECO stage took it to -0.069 ns in four rounds, with hold met (+0.038 ns) and only
-  `u_correlator.fill_buffer` to `buffer_i` missing (5 endpoints). Round 5 crashed in OpenROAD's repair, and the
-  fill stage failed its supply check for the same cause as the base's (below), so the run has no GDS. No sign-off
-  run has been made on it, and the final's committed views are still fin-second's.
-- One `make signoff` from a clean checkout for both levels has not been completed. Run rel-base-6 ran the base's
-  steps of it from a clean checkout of commit 6a0496d with an empty build folder (runs/rel-base-6.rst). Every stage
-  through detailed routing repeated run rel-base's figures to the last digit (-0.641 ns, 0 markers). Its ECO stage
-  met timing in round 3 (setup +0.035 ns, hold +0.026 ns on the flow's extraction), and round 4 crashed in
-  OpenROAD's pin swap, so the stage kept round 3. The fill stage then failed its supply check (PSM-0069): 11 cells
-  that the rounds had put back after legalization moved them kept the orientation of the row that they had been
-  moved to, so their VDD pins lay on VSS rails. The put-back now restores the orientation too (flow/eco_round.tcl),
-  and the ECO stage must be made again on rel-base-6's routed database. A first round with the correction
-  (trial ecofix) left every cell on the VDD grid.
+- Base revision: SIGNOFF OPEN with 28 checks passed, recorded with `--record` (runs/signoff.csv), in run rel-base-7
+  (runs/rel-base-7.rst; views commit 105c35d). Only the goals check is open, on the die-area range that misstates
+  the outline (pending). Setup +0.0467 ns and hold +0.0203 ns, in both modes at every corner; the worst clock pin
+  sees 127.8 ps at the typical corner (limit 150), and port-register skew is 0.355 ns (limit 0.5). DRC, LVS, IR
+  (0.082%), antennas, equivalence, gate-level simulation, the rtl check and mutants (86.7%) pass.
+  - How it was made: run rel-base-6 made the base from a clean checkout of commit 6a0496d with an empty build folder
+    through detailed routing (-0.641 ns, 0 markers, the same figures as run rel-base). Its ECO stage met timing,
+    but its fill stage failed on cells put back after legalization with a flipped orientation. Commit b5720bf
+    corrected that. Run rel-base-7 then brought the same clone to commit 9aff9a6, and make redid the ECO stage and
+    every stage after it, with equal stamps for the stages before. Five ECO rounds reached +0.047 ns. So the
+    database comes from one clean checkout and one build folder, but from two make invocations at two commits;
+    no input of the stages through detailed routing differs between them.
+  - Own scripts: see the table below and runs/rel-base-7.rst. The clock check fails its register-skew target.
+- Final revision: not signed off. Run fin-csa-2 (runs/fin-csa-2.rst) took run fin-csa's routing of the carry-select
+  RTL (commit 64b6e39) through the ECO stage at commit 9aff9a6: setup -0.068 ns on 5 endpoints, all from
+  `u_correlator.fill_buffer` to `u_correlator.buffer_i[1][*]`, equal at sign-off and on the flow's extraction;
+  hold +0.038 ns. Its first whole sign-off run read SIGNOFF FAIL with 26 checks passed: the rtl check passed, and
+  the pending list still held a row for it, which sign-off counts as a failure; slack (that path), clocks (one
+  clock pin at 230.65 ps at the typical corner) and goals (die area) were open. Pins and outline were proved
+  equal to the base's (`frozen`), and DRC, LVS, IR (0.067%), antennas, equivalence, gate-level simulation and
+  mutants (90.0%) passed. The row is gone, and the second whole sign-off run on the same database is described
+  in runs/fin-csa-2.rst.
+  - Cause of the setup miss: the launch register's clock leaf arrives 0.46 ns after its capture registers' gated
+    leaf, and the path's chain of seven `sg13g2_buf_1` fanout buffers keeps its weak cells, because the ECO round
+    puts back an upsized buffer that legalization moves more than 30 um in the full correlator area. The fourth ECO
+    round crashed inside OpenROAD's setup repair, so the stage kept round 3. Earlier attempts on the final's setup:
+    fin-rg (-0.810 ns, refinement carry chain, fixed by DR-32) and fin-csa (-0.069 ns, fill stage failed).
+- Not done: one `make signoff` from a clean checkout with an empty build folder for both levels at one commit.
+  Each level takes about six hours at 7 threads from synthesis through sign-off (about three to detailed routing,
+  two for the ECO stage's five rounds, one for fill, views and the sign-off command), and `make signoff` runs the
+  two levels one after the other.
 
 ## Targets and results
 
@@ -74,23 +70,23 @@ Figures are from the slow corner (1.08 V, 125 C) with 5% OCV unless a row says o
 
 | Target | Requirement | Base revision (pex_base) | Final revision (pex_final) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN with 28 checks passed; only the goals check is open, on the die-area range that misstates the outline (pending) (trial eco-f, views commit db7f128, recorded) | SIGNOFF FAIL: 23 checks passed; slack open; clocks, antenna, electrical, mutants, rtl and goals fail (run fin-second, commit 98a50a8); run fin-rg routed a newer netlist, not signed off |
-| Setup, clk_core | >= 0 | +0.0434 ns, met (eco-f; 31 registers given useful skew in rel-base-5's rounds); +0.0233 ns in rel-base-5 | -0.069 ns on 5 endpoints after four ECO rounds on the RTL with carry-select adders, flow's extraction; -0.618 ns routed, refinement -0.008 ns at global routing (fin-csa, commit 64b6e39; fill stage failed, not signed off); -0.810 ns on 25 endpoints after two ECO rounds on the earlier RTL (fin-rg, partial sign-off run); -1.294 ns in fin-second |
-| Hold, both corners, both modes | >= 0 | met, +0.0185 ns (eco-f) | +0.038 ns fast after fin-csa's ECO rounds (flow's extraction, not signed off); -0.046 ns fast, 2 scan paths (fin-rg, partial sign-off run); -0.282 ns in fin-second |
-| Clock-pin slew, typical corner | 150 ps | 119.5 ps, met; clk_core port-register skew 0.265 ns, met (limit 0.5) (eco-f); rel-base-5 had 180.5 ps and 0.533 ns | 271.6 ps on 2 of 8,049 pins (fin-rg, partial sign-off run); 573.8 ps on 54 in fin-second |
-| Static IR drop | 3% per rail | pass, fed at the crossings of an assumed chip TopMetal2 grid (eco-f) | pass, same feed (fin-second) |
-| DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (eco-f) | clean (fin-second) |
-| Antennas | none | none (eco-f) | none (fin-rg, partial sign-off run); 1 net in fin-second |
-| Path turnaround (cycles per path - 16384 / lanes) | at most 100 base, 116 final | 65.7 (5,527 cycles, 3 lanes; bench, eco-f) | 80.7 (5,542 cycles, 3 lanes; bench of level pex_final at commit 64b6e39) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN with 28 checks passed; only the goals check is open, on the die-area range that misstates the outline (pending) (run rel-base-7, views commit 105c35d, recorded); the same verdict as trial eco-f's | not signed off: SIGNOFF FAIL with 26 checks passed in fin-csa-2's first whole run, on a pending row for the rtl check, which passed; slack, clocks and goals open (run fin-csa-2, recorded); its second run is in runs/fin-csa-2.rst |
+| Setup, clk_core | >= 0 | +0.0467 ns, met (rel-base-7; 34 registers given useful skew by its ECO rounds); +0.0434 ns in eco-f | -0.068 ns on 5 endpoints, `u_correlator.fill_buffer` to `buffer_i[1][*]` (fin-csa-2, sign-off and flow alike); -0.810 ns after fin-rg's ECO stage on the RTL before the carry-select adders; -1.294 ns in fin-second |
+| Hold, both corners, both modes | >= 0 | met, +0.0203 ns (rel-base-7) | met, +0.0384 ns (fin-csa-2) |
+| Clock-pin slew, typical corner | 150 ps | 127.8 ps, met; clk_core port-register skew 0.355 ns, met (limit 0.5) (rel-base-7); 119.5 ps and 0.265 ns in eco-f | 230.65 ps on 1 of 8,049 pins, port-register skew 0.456 ns (fin-csa-2); 271.6 ps on 2 pins in fin-rg |
+| Static IR drop | 3% per rail | pass, 0.082%, fed at the crossings of an assumed chip TopMetal2 grid (rel-base-7) | pass, 0.067%, same feed (fin-csa-2) |
+| DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (rel-base-7) | the same (fin-csa-2) |
+| Antennas | none | none (rel-base-7) | none (fin-csa-2) |
+| Path turnaround (cycles per path - 16384 / lanes) | at most 100 base, 116 final | 65.7 (5,527 cycles, 3 lanes; bench, rel-base-7) | 80.7 (5,542 cycles, 3 lanes; bench, fin-csa-2) |
 | Beamscan lanes | 3 to 6 | 3 | 3 |
-| Cells (synthesis, without ABC buffers) | about 30,500 base, 33,000 final | 52,515 | 56,995 (+8.5%; fin-csa, commit 64b6e39) |
-| Starting utilization | 48% base, about 52% final | 48.79% (`make check-floorplan`, r6a) | 53.22% (`make check-floorplan`, fin-csa) |
-| Outline | 3:2, fixed at RTL freeze | 2,343.36 x 1,562.24 um | the same; pins and outline proved equal to the base's by `[frozen]` (fin-second) |
-| Scan shift, all eight chains | passes | passes, all eight chains (`make check-scan-shift`, eco-f) | passes (fin-second) |
-| No unknown control output after reset | passes | passes (`make check-reset-x`, eco-f) | passes (fin-second) |
-| Clock skew over the registers (own check) | 0.30 ns aimed at | 0.684 ns at the slow corner over the 7,189 registers without useful skew (0.803 ns over all 7,220), which fails the check; every SRAM clock pin 0 to 0.30 ns ahead of its capture registers (`make check-clocks`, eco-f; the skew split by the check of commit cf14562) | 0.796 ns; three u_bank[0] SRAM clock pins up to 0.143 ns late (fin-second) |
+| Cells (synthesis, without ABC buffers) | about 30,500 base, 33,000 final | 52,515 | 56,995 (+8.5%; commit 64b6e39) |
+| Starting utilization | 48% base, about 52% final | 48.79% (`make check-floorplan`, rel-base-7); 58.89% placed with repair buffers on the final database (at most 62%) | 53.22% (`make check-floorplan`, fin-csa-2); 63.67% placed with repair buffers on the final database, over the check's 62%, which fails (fin-second: 63.52%) |
+| Outline | 3:2, fixed at RTL freeze | 2,343.36 x 1,562.24 um | the same; pins and outline proved equal to the base's by `[frozen]` (fin-csa-2) |
+| Scan shift, all eight chains | passes | passes, all eight chains (`make check-scan-shift`, rel-base-7) | passes, all eight chains (fin-csa-2) |
+| No unknown control output after reset | passes | passes (`make check-reset-x`, rel-base-7) | passes (fin-csa-2) |
+| Clock skew over the registers (own check) | 0.30 ns aimed at | 0.636 ns at the slow corner over the 7,186 registers without useful skew, which fails the check; every SRAM clock pin 0 to 0.30 ns ahead of its capture registers (`make check-clocks`, rel-base-7); 0.684 ns in eco-f; trial cts-balance reached 0.348 ns at global routing (not routed through sign-off) | 1.055 ns over 7,915 registers, and the steering SRAM's A_CLK 0.058 ns late (fin-csa-2) |
 
-Runs are recorded in `runs/` (eco-f.rst, fin-rg.rst, rel-base-5.rst, useful-skew.rst, fin-band.rst, rel-base-3.rst, eco-apart.rst, rel-base-2.rst, route-r6a.rst, eco-trials.rst, eco-rounds.rst, rel-base.rst, rel-final.rst,
+Runs are recorded in `runs/` (rel-base-7.rst, fin-csa-2.rst, cts-balance.rst, fin-csa.rst, rel-base-6.rst, eco-f.rst, fin-rg.rst, rel-base-5.rst, useful-skew.rst, fin-band.rst, rel-base-3.rst, eco-apart.rst, rel-base-2.rst, route-r6a.rst, eco-trials.rst, eco-rounds.rst, rel-base.rst, rel-final.rst,
 fin-first.rst, fin-second.rst, closure-trials.rst and the table runs.csv).
 
 ## Status
@@ -124,7 +120,14 @@ Closed:
   buffered at their pins, every port buffered), antennas, crossings and exceptions.
 - The project's own scripts, each with a self-test on damaged inputs: the floorplan and scan check, the clock check
   (now with insertion and skew by region and unit), the scan shift simulation and the four-state reset simulation.
-- Hand-off views of the base (`make views`), integration notes (`doc/integration.rst`), and IR-drop sources where an
+- The base revision at sign-off from its own clean-checkout build folder (run rel-base-7): SIGNOFF OPEN with only
+  the die-area misstatement open. The ECO rounds' put-back of a displaced resized cell now restores the cell's
+  orientation too (commit b5720bf); without it, run rel-base-6's fill stage found 11 cells off the VDD grid.
+- The final revision through the whole flow, the ECO stage, fill, GDS, views and whole sign-off runs, with pins and
+  outline proved equal to the base's and its `rtl` check passing on its layout (run fin-csa-2).
+- CI time: `.ci/run` (which calls `make ci`) passed in 851 s (14.2 minutes) in CI at the landing of commit 9aff9a6,
+  within the 20-minute aim; the landing before took 1,347 s.
+- Hand-off views of both revisions from runs rel-base-7 and fin-csa-2 (`make views`), integration notes (`doc/integration.rst`), and IR-drop sources where an
   assumed chip TopMetal2 grid crosses the block's TopMetal1 straps (`make power-sources`).
 
 Open:
@@ -159,27 +162,29 @@ Open:
 - The ECO stage's chain removal takes out nearly every buffer that setup repair inserts (121 of 131 in rel-base,
   117 of 117 in r6f), because it removes any rebuffer cell that a buffer drives through a net of one load, not only
   chains of them; setup repair is then in effect sizing only.
-- Clock skew over the registers: 0.684 ns against the 0.30 ns aimed at over the registers without useful skew,
-  0.803 ns with the 31 that the ECO stage delays on purpose (trial eco-f). The own clock check fails. Its ends are
-  lane 0's gated clock branch (2.415 ns) and leaves by `u_bank[0]` and the ECO stage's own buffers for far
-  registers (3.05 to 3.10 ns). The trunk that the plan asks for is not built. The check keeps a register out of the
+- Clock skew over the registers: 0.636 ns against the 0.30 ns aimed at over the registers without useful skew
+  (run rel-base-7; 0.684 ns in eco-f), and 1.055 ns on the final revision (fin-csa-2), whose steering SRAM clock
+  pin also arrives 0.058 ns after its DOUT registers. The own clock check fails on both. Three attempts on the
+  tree are recorded: repeaters on long clock wires and leaf buffers for registers on wide nets
+  (runs/closure-trials.rst), and trial cts-balance's leaf balancing after the tree (runs/cts-balance.rst), which
+  took the base's tree from 0.515 to 0.348 ns at global routing but cost 0.1 ns of setup and 3 overflowed edges
+  there, and is off in the release flow (`CTS_BALANCE=1` turns it on). The trunk that the plan asks for is not
+  built. The check keeps a register out of the
   item by the name of its clock driver (`eco_skew_*`) and prints each such register, so a register put behind a
   buffer of that name by other means would also be left out.
-- The final revision: runs rel-final, fin-band and fin-rg on the netlist of commit 059aa40 reached -1.250 ns at
-  global routing at best, and -0.810 ns after fin-rg's two ECO rounds, worst from `u_refine.azimuth_first` to
-  `u_refine.denominator[33]` (runs/fin-rg.rst). Run fin-csa on the carry-select RTL is described above. Also open:
-  its `rtl` check, which passes on the synthesized netlist but has not run on a layout of it; its clock-pin slew
-  (2 pins at 271.6 ps after fin-rg's ECO stage); and every check that needs its ECO stage and a whole sign-off run.
-- OpenROAD crashed in two ECO rounds of this landing's runs, each time inside `repair_timing`: in a pin swap
-  (`SwapPinsMove`, run rel-base-6's round 4) and in the global router's pin positions for a buffered net (run
-  fin-csa's round 5). The stage kept the round before each, as it is written to. Neither crash is worked round.
+- The final revision's setup (-0.068 ns on 5 endpoints) and one clock pin's slew (230.65 ps), after three
+  attempts (fin-rg, fin-csa, fin-csa-2); causes under Release 1.0 and in runs/fin-csa-2.rst.
+- The final revision's floorplan check fails on its final database: 63.67% placed with repair buffers against its
+  own bound of 62% (53.22% at the start and 58.98% after placement, both passing; fin-csa-2).
+- OpenROAD crashed in three ECO rounds, each time inside `repair_timing` and each time in a global router
+  callback: in a pin swap (`SwapPinsMove`, run rel-base-6's round 4), in the router's pin positions for a buffered
+  net (run fin-csa's round 5) and in a sizing move (`SizeUpMove` to `GRouteDbCbk::instItermsDirty`, run
+  fin-csa-2's round 4). The stage kept the round before each, as it is written to. No crash is worked round.
 - The flow's own session times the reset pins through the test-mode bypass against the functional 8 ns bound (see
   runs/route-r6a.rst).
-- CI time: `.ci/run` (which calls `make ci`) passed in 851 s (14.2 minutes) in CI at the landing of commit 9aff9a6,
-  within the 20-minute aim; the landing before took 1,347 s. No later CI time is on record here.
 
-Every miss of the base revision stands in `signoff/pending` with its figure and cause. Under the project's own key
-`clock_check` stands the clock check's skew target.
+Every miss of both revisions stands in `signoff/pending` with its figure and cause. Under the project's own keys
+`clock_check` and `floorplan_check` stand the clock check's skew target and the final's placed utilization.
 
 ## Using the repository
 
