@@ -192,16 +192,16 @@ latency of its own for the block. Balance the chip's clock tree so that the
 estimator's and the host's registers see their clock at about the block's
 mean insertion delay after the block's clock pin.
 
-Inside the block, 31 registers of ``clk_core`` (the correlator's
-``low_i[3][19]``, ``acc_i[3][27]`` and ``acc_i[1][27]``, 9 bits of lane 2's
-``z_i``, 17 of the winner's best-path registers and two of the subtraction's)
-take their clock through a buffer or delay cell of their own, up to about
-0.5 ns later than their neighbours: useful skew that the ECO stage added
-where their setup missed and the paths that they launch had the slack (run
-rel-base-5; runs/rel-base-5.rst lists each with its slacks; trial eco-f's
-rounds 4 and 5 added none). None of them is
-a port register, so the port budgets and the views' port arcs do not depend
-on it.
+Inside the block, 34 registers of ``clk_core`` in the base revision (the
+correlator's ``low_i[3][19]``, ``acc_i[3][27]`` and ``acc_i[1][27]``, 9 bits
+of lane 2's ``z_i``, 20 of the winner's best-path registers and two of the
+subtraction's) take their clock through a buffer or delay cell of their own,
+arriving at 2.73 to 3.22 ns at the slow corner against a mean of 2.67 ns:
+useful skew that the ECO stage added where their setup missed and the paths
+that they launch had the slack (run rel-base-7; the own clock check lists
+each, and runs/rel-base-5.rst explains the step). The final revision has 49
+such registers (run fin-csa-2). None of them is a port register, so the port
+budgets and the views' port arcs do not depend on it.
 
 Both resets are active low. Each is asserted asynchronously and released in
 its own domain two edges of that domain's clock after the pin rises. The
@@ -475,21 +475,18 @@ delay, which the chip tree must match as described under clocks.
 What was run on the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The committed views of the base revision were built from trial eco-f's fifth
-ECO round (commit db7f128). The sign-off tool's ``rebuilt`` check in that
-trial's whole sign-off run compared them with a fresh build and passed (7 of 7
-files equal). The same run's ``ir`` check passed. The drop figures above are
-from run r6a and were not read again for this database. The SDC files were written by OpenSTA from the mode constraints
-and were not read back by another tool.
+The committed views of both revisions (commit 105c35d) were built by runs
+rel-base-7 and fin-csa-2 from their databases after the ECO stage, fill and
+GDS. In each run's whole sign-off run, the sign-off tool's ``rebuilt`` check
+compared them with a fresh build and passed (7 of 7 files equal), and the
+``ir``, ``drc`` and ``lvs`` checks passed on the same layout. The base's
+views therefore carry its met timing; the final's carry its setup miss of
+-0.068 ns on an internal path (``u_correlator.fill_buffer`` to
+``buffer_i``), which touches no port arc. The drop figures above are from
+run r6a and were not read again for these databases. The SDC files were
+written by OpenSTA from the mode constraints and were not read back by
+another tool.
 
 Not run: the views were not used in a chip-level run. The Liberty views were
 not compared with flat timing of the block inside a chip, and the LEF
-abstract was not checked by DRC or LVS in a chip's context. The GDS is the
-flow's, and sign-off's DRC and LVS found it clean on run r6a (signoff-r6a). The views of the final revision in ``views/pex_final``
-were built from run fin-second, its detailed-routed database without the ECO
-stage, so they carry its setup and hold misses (see the README); sign-off's
-``rebuilt`` check passed on them in that run. The final revision's RTL has
-changed inside the refinement since then (carry-select adders, commit
-64b6e39), and no views have been built from a layout of it yet. Its ports and
-pin positions are unchanged, but the timing and the abstract's obstructions of
-these views come from fin-second's layout.
+abstract was not checked by DRC or LVS in a chip's context.

@@ -99,4 +99,44 @@ Two causes add up:
 Sign-off
 --------
 
-(filled in below when the run ends)
+The views were rebuilt and committed in the clone (commit 105c35d in main
+carries the same files). The first whole sign-off run, recorded with
+``--record``, gave::
+
+  PASS  rebuilt      7 of 7 items passed, 2 s
+  OPEN  slack        41 of 42 items passed, 472 s
+          fail setup/func/slow_1p08V_125C: -0.068157 ns (at least 0), u_correlator.fill_buffer_reg/Q to u_correlator.buffer_i[1][55]_reg/D; 5 of 16607 endpoints miss, by 0.1567 ns in all
+  PASS  frozen       2 of 2 items passed, 576 s
+  OPEN  clocks       14 of 16 items passed, 660 s
+          fail slew/func/typ_1p20V_25C: 230.65 ps (at most 150), u_subtract.channel_coef[1].coef_copy[7]_reg/CLK; 1 of 8049 pins over
+  PASS  drc          3 of 3 items passed, 4678 s
+  FAIL  rtl          7 of 8 items passed, 2374 s
+          fail pending/*: nothing fails under the pending row pex_final:rtl: remove the row
+  SIGNOFF FAIL pex_final (not signed off): 26 passed; failed: rtl; open: slack, clocks, goals; not applicable: lock, levels, faults, record
+
+The rtl check now passes on the final's layout: its failure is the pending
+row that fin-second's miss had left, which sign-off counts against a check
+that passes. The row is removed, and a second whole run on the same database
+and views was started with main's pending list (below).
+
+=============================  ==================  ==================
+Sign-off figure                fin-second          fin-csa-2
+=============================  ==================  ==================
+setup slack (ns)               -1.294              -0.068
+hold slack (ns)                -0.282              +0.038
+clock-pin slew, typical (ps)   573.8 (54 pins)     230.65 (1 pin)
+port-register skew (ns)                            0.456
+IR drop                                            0.067%
+mutants                        83.3%               90.0%
+synthesized cells              59,666              59,593
+cell area (um2)                1,251,520           1,254,952
+wire length (um)               4,461,290           4,307,466
+=============================  ==================  ==================
+
+Own scripts (``make signoff-scripts``): the floorplan check passes on the
+placed database (53.22% at the start, 58.98% placed) and fails on the final
+one (63.67% placed, at most 62%); the scan shift of all eight chains and the
+reset simulation pass, with their self-tests. The clock check fails twice::
+
+  FAIL register_skew: clk_core skew over 7915 registers 1.055 ns at the slow corner, target 0.30 ns (49 registers with useful skew apart)
+  FAIL sram_clock_lead: 1 SRAM clock pins outside 0 to 0.30 ns ahead of their capture registers {u_steering.u_ram.u_macro/A_CLK -0.058 ns}

@@ -73,4 +73,40 @@ The fill stage's supply check then passed::
 Sign-off
 --------
 
-(filled in below when the run ends)
+The views were rebuilt and committed in the clone (commit 105c35d in main
+carries the same files), and the whole sign-off run, recorded with
+``--record``, gave::
+
+  PASS  rebuilt      7 of 7 items passed, 2 s
+  PASS  slack        42 of 42 items passed, 349 s
+  PASS  clocks       16 of 16 items passed, 768 s
+  PASS  drc          3 of 3 items passed, 4358 s
+  OPEN  goals        4 of 5 items passed, 0 s
+  SIGNOFF OPEN pex_base (not signed off): 28 passed; open: goals; not applicable: lock, frozen, levels, faults, record
+
+=============================  ==================  ==================
+Sign-off figure                trial eco-f         rel-base-7
+=============================  ==================  ==================
+setup slack (ns)               +0.0434             +0.0467
+hold slack (ns)                +0.0185             +0.0203
+clock-pin slew, typical (ps)   119.5               127.8
+port-register skew (ns)        0.265               0.355
+IR drop                        (see eco-f)         0.082%
+mutants                        (see eco-f)         86.7%
+cell area (um2)                1,161,400           1,160,663
+wire length (um)               4,102,320           4,070,250
+=============================  ==================  ==================
+
+The open goal is the die-area range, which misstates the outline (pending).
+The lock check is not applicable outside the project's home.
+
+Own scripts (``make signoff-scripts``): the floorplan check passes on the
+placed database (48.79% at the start, 54.35% placed) and on the final one
+(58.89%), with its self-test; the scan shift of all eight chains and the
+reset simulation pass, with their self-tests. The clock check fails its
+register-skew target::
+
+  FAIL register_skew: clk_core skew over 7186 registers 0.636 ns at the slow corner, target 0.30 ns (34 registers with useful skew apart)
+  PASS sram_clock_lead: 0 SRAM clock pins outside 0 to 0.30 ns ahead of their capture registers
+
+Its self-test catches each of its three damaged copies.
