@@ -78,7 +78,8 @@ estimate_parasitics -placement
 
 # Leaf balancing of clk_core (flow/clock_balance.tcl), before the SRAM pins take their lead from the registers at
 # their DOUT. Off unless CTS_BALANCE=1: trial cts-balance (runs/cts-balance.rst) took the skew after the tree from
-# 0.517 to 0.351 ns, but no routed run or sign-off run has been made with it yet.
+# 0.517 to 0.351 ns on the placement estimate, but after detailed routing its tree read 1.020 ns on extracted
+# parasitics against 0.801 ns without the step, so a balance on the estimate does not hold after routing.
 if {[info exists ::env(CTS_BALANCE)] && $::env(CTS_BALANCE) eq "1"} {
   source flow/clock_balance.tcl
   balance_clock_leaves clk_host $cts_balance_band $cts_balance_reach $cts_balance_clone_reach $cts_balance_passes \

@@ -104,13 +104,47 @@ record FIFO is the worst in both runs, as before.
 Result
 ------
 
-The balancing takes about a third off the skew after the tree and keeps it
-through global routing, but not to 0.30 ns, and it costs 0.1 ns of setup and
+On the placement estimate, the balancing takes about a third off the skew
+after the tree and keeps it through global routing, but not to 0.30 ns, and it costs 0.1 ns of setup and
 3 overflowed edges at global routing. The skew that the tree had was partly
 in the data paths' favour, so balancing alone does not help setup; the ECO
 stage's useful skew then works against a flatter tree. The step stays off in
-the release flow. Its detailed routing and the clock check on the routed,
-extracted database are recorded below where they ran.
+the release flow.
+
+Detailed routing
+----------------
+
+The trial's global-routed database was then routed at 6 threads (54 minutes
+for the router's main run, 0 markers after antenna repair) and extracted, and
+the own clock check ran on it with the extracted parasitics of both corners.
+The same check ran on run rel-base-6's routed database for comparison::
+
+  cts-balance: FAIL register_skew: clk_core skew over 7220 registers 1.020 ns at the slow corner, target 0.30 ns (0 registers with useful skew apart)
+  rel-base-6:  FAIL register_skew: clk_core skew over 7220 registers 0.801 ns at the slow corner, target 0.30 ns (0 registers with useful skew apart)
+
+=========================================  ============  ============
+Detailed routing, flow's extraction        rel-base-6    cts-balance
+=========================================  ============  ============
+setup WNS / TNS (ns)                       -0.641 / -9.3  -0.804 / -10.2
+hold WNS, slow corner (ns)                 +0.089        -0.119
+router markers                             0             0
+clk_core skew, own check (ns)              0.801         1.020
+earliest register (ns)                     2.416         2.386
+latest register (ns)                       3.217         3.406
+SRAM clock pins outside 0 to 0.30 ns       2 (-0.009)    1 (-0.029)
+=========================================  ============  ============
+
+Routing adds about 0.3 ns of skew to both trees, and more to the balanced
+one: its earliest registers (lane 0's, inside the band on the placement
+estimate) stay where they were, and its latest (``u_ingress.tmpl_s0`` and
+``tmpl_s1``) arrive 0.19 ns later than rel-base-6's latest. The balancing
+judged arrivals on the placement estimate of the clock wires, and the routed
+clock wires differ from that estimate by up to several tenths of a
+nanosecond per leaf; a balance made on that estimate does not hold after
+routing. A next attempt would balance on extracted parasitics of the routed
+tree (in the ECO stage, where the rounds already read them), or route the
+clock nets first on fixed layers so that the estimate holds, or build the
+designed trunk. None of these was tried.
 
 Not done: an ECO stage, a sign-off run, or the final revision with the step;
 a trunk with its own buffers and non-default rule, which the plan asks for,

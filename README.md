@@ -84,7 +84,7 @@ Figures are from the slow corner (1.08 V, 125 C) with 5% OCV unless a row says o
 | Outline | 3:2, fixed at RTL freeze | 2,343.36 x 1,562.24 um | the same; pins and outline proved equal to the base's by `[frozen]` (fin-csa-2) |
 | Scan shift, all eight chains | passes | passes, all eight chains (`make check-scan-shift`, rel-base-7) | passes, all eight chains (fin-csa-2) |
 | No unknown control output after reset | passes | passes (`make check-reset-x`, rel-base-7) | passes (fin-csa-2) |
-| Clock skew over the registers (own check) | 0.30 ns aimed at | 0.636 ns at the slow corner over the 7,186 registers without useful skew, which fails the check; every SRAM clock pin 0 to 0.30 ns ahead of its capture registers (`make check-clocks`, rel-base-7); 0.684 ns in eco-f; trial cts-balance reached 0.348 ns at global routing (not routed through sign-off) | 1.055 ns over 7,915 registers, and the steering SRAM's A_CLK 0.058 ns late (fin-csa-2) |
+| Clock skew over the registers (own check) | 0.30 ns aimed at | 0.636 ns at the slow corner over the 7,186 registers without useful skew, which fails the check; every SRAM clock pin 0 to 0.30 ns ahead of its capture registers (`make check-clocks`, rel-base-7); 0.684 ns in eco-f; trial cts-balance reached 0.348 ns at global routing on the placement estimate and 1.020 ns after detailed routing | 1.055 ns over 7,915 registers, and the steering SRAM's A_CLK 0.058 ns late (fin-csa-2) |
 
 Runs are recorded in `runs/` (rel-base-7.rst, fin-csa-2.rst, cts-balance.rst, fin-csa.rst, rel-base-6.rst, eco-f.rst, fin-rg.rst, rel-base-5.rst, useful-skew.rst, fin-band.rst, rel-base-3.rst, eco-apart.rst, rel-base-2.rst, route-r6a.rst, eco-trials.rst, eco-rounds.rst, rel-base.rst, rel-final.rst,
 fin-first.rst, fin-second.rst, closure-trials.rst and the table runs.csv).
@@ -167,8 +167,9 @@ Open:
   pin also arrives 0.058 ns after its DOUT registers. The own clock check fails on both. Three attempts on the
   tree are recorded: repeaters on long clock wires and leaf buffers for registers on wide nets
   (runs/closure-trials.rst), and trial cts-balance's leaf balancing after the tree (runs/cts-balance.rst), which
-  took the base's tree from 0.515 to 0.348 ns at global routing but cost 0.1 ns of setup and 3 overflowed edges
-  there, and is off in the release flow (`CTS_BALANCE=1` turns it on). The trunk that the plan asks for is not
+  took the base's tree from 0.515 to 0.348 ns at global routing on the placement estimate, but read 1.020 ns
+  after detailed routing on extracted parasitics (rel-base-6's tree: 0.801 ns) and cost 0.16 ns of setup; it is off
+  in the release flow (`CTS_BALANCE=1` turns it on). The trunk that the plan asks for is not
   built. The check keeps a register out of the
   item by the name of its clock driver (`eco_skew_*`) and prints each such register, so a register put behind a
   buffer of that name by other means would also be left out.
