@@ -32,6 +32,11 @@ split between the banks and the lanes whose results it takes. No unit is guided 
 
 Release 1.0 is this commit's state. Neither revision has SIGNOFF PASS, so `signoff run --release` was not run.
 
+Both runs below ran the flow of commit 9aff9a6. This commit's flow differs from it only in make's rebuild rules
+(outline and views judged on content) and in the clock tree stage's optional leaf balancing, which is off unless
+`CTS_BALANCE=1`; with it off, the stages run the same commands. A build folder made at 9aff9a6 is still made again
+from the clock tree stage on, because that stage's script changed.
+
 - Base revision: SIGNOFF OPEN with 28 checks passed, recorded with `--record` (runs/signoff.csv), in run rel-base-7
   (runs/rel-base-7.rst; views commit 105c35d). Only the goals check is open, on the die-area range that misstates
   the outline (pending). Setup +0.0467 ns and hold +0.0203 ns, in both modes at every corner; the worst clock pin
