@@ -117,7 +117,13 @@ carries the same files). The first whole sign-off run, recorded with
 The rtl check now passes on the final's layout: its failure is the pending
 row that fin-second's miss had left, which sign-off counts against a check
 that passes. The row is removed, and a second whole run on the same database
-and views was started with main's pending list (below).
+and views, with main's pending list and ``--record``, gave::
+
+  PASS  rtl          7 of 7 items passed, 2386 s
+  PASS  drc          3 of 3 items passed, 4010 s
+  SIGNOFF OPEN pex_final (not signed off): 27 passed; open: slack, clocks, goals; not applicable: lock, levels, faults, record
+
+Its figures equal the first run's (runs/signoff.csv).
 
 =============================  ==================  ==================
 Sign-off figure                fin-second          fin-csa-2

@@ -57,8 +57,8 @@ from the clock tree stage on, because that stage's script changed.
   the pending list still held a row for it, which sign-off counts as a failure; slack (that path), clocks (one
   clock pin at 230.65 ps at the typical corner) and goals (die area) were open. Pins and outline were proved
   equal to the base's (`frozen`), and DRC, LVS, IR (0.067%), antennas, equivalence, gate-level simulation and
-  mutants (90.0%) passed. The row is gone, and the second whole sign-off run on the same database is described
-  in runs/fin-csa-2.rst.
+  mutants (90.0%) passed. With that row gone, a second whole run on the same database and views, recorded with
+  `--record`, read SIGNOFF OPEN with 27 checks passed, open: slack, clocks and goals, each on a pending row.
   - Cause of the setup miss: the launch register's clock leaf arrives 0.46 ns after its capture registers' gated
     leaf, and the path's chain of seven `sg13g2_buf_1` fanout buffers keeps its weak cells, because the ECO round
     puts back an upsized buffer that legalization moves more than 30 um in the full correlator area. The fourth ECO
@@ -75,7 +75,7 @@ Figures are from the slow corner (1.08 V, 125 C) with 5% OCV unless a row says o
 
 | Target | Requirement | Base revision (pex_base) | Final revision (pex_final) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN with 28 checks passed; only the goals check is open, on the die-area range that misstates the outline (pending) (run rel-base-7, views commit 105c35d, recorded); the same verdict as trial eco-f's | not signed off: SIGNOFF FAIL with 26 checks passed in fin-csa-2's first whole run, on a pending row for the rtl check, which passed; slack, clocks and goals open (run fin-csa-2, recorded); its second run is in runs/fin-csa-2.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN with 28 checks passed; only the goals check is open, on the die-area range that misstates the outline (pending) (run rel-base-7, views commit 105c35d, recorded); the same verdict as trial eco-f's | not signed off: SIGNOFF OPEN with 27 checks passed; slack, clocks and goals open, each on a pending row (run fin-csa-2's second whole run, views commit 105c35d, recorded); its first run read SIGNOFF FAIL on a pending row left for the rtl check, which passed |
 | Setup, clk_core | >= 0 | +0.0467 ns, met (rel-base-7; 34 registers given useful skew by its ECO rounds); +0.0434 ns in eco-f | -0.068 ns on 5 endpoints, `u_correlator.fill_buffer` to `buffer_i[1][*]` (fin-csa-2, sign-off and flow alike); -0.810 ns after fin-rg's ECO stage on the RTL before the carry-select adders; -1.294 ns in fin-second |
 | Hold, both corners, both modes | >= 0 | met, +0.0203 ns (rel-base-7) | met, +0.0384 ns (fin-csa-2) |
 | Clock-pin slew, typical corner | 150 ps | 127.8 ps, met; clk_core port-register skew 0.355 ns, met (limit 0.5) (rel-base-7); 119.5 ps and 0.265 ns in eco-f | 230.65 ps on 1 of 8,049 pins, port-register skew 0.456 ns (fin-csa-2); 271.6 ps on 2 pins in fin-rg |
