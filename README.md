@@ -156,8 +156,12 @@ Open:
 - The ECO stage's second round: in trial eco-xa it reached 3 markers but not none after 48 iterations, so the stage
   now keeps the last round that left no marker and no antenna net (commit 6aeeec8).
 - The final revision's ECO rounds took up every net after about 30,000 first-pass markers; they now take up only
-  the changed nets, as the base's do (commit 4a1df23), on the reasoning that those markers had the base's cause.
-  This has not been tried on the final revision.
+  the changed nets, as the base's do (commit 4a1df23). Runs fin-csa and fin-csa-2 ran the final's rounds so, and
+  every round that finished left no router marker and no antenna net (closed; kept here for its history).
+- The ECO round's legalization guard puts back a resized cell that legalization moves more than 30 um. In the full
+  correlator area of the final revision it put back the upsized fanout buffer `fanout41053` of the final's last
+  failing path in each of rounds 1 to 3 of run fin-csa-2 (31.2, 34.3 and 34.3 um), so setup repair there is in
+  effect limited to cells that fit where they stand.
 - The ECO stage's round repairs slew on Steiner estimates before it routes and adds antenna diodes, and nothing
   repairs after that: in eco-xa, `u_correlator.acc_i[1][7]` and `[8]` saw 2.55 to 2.60 ns on their D pins (at most
   2.507), on nets that also gained diodes. The stage now counts such misses against its own bounds at the slow
