@@ -96,6 +96,8 @@ Two causes add up:
 
     legalization took resized fanout41053 31.2 um away: back to sg13g2_buf_1 at its place
 
+  Rounds 2 and 3 upsized and put it back again (34.3 um each time).
+
 Sign-off
 --------
 
