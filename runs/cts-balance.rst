@@ -1,5 +1,5 @@
 Trial cts-balance: leaf balancing of clk_core after the clock tree
-=================================================================
+==================================================================
 
 Why
 ---
@@ -84,16 +84,16 @@ after global routing                   0.515 ns          0.348 ns
 SRAM clock pins 0 to 0.30 ns ahead     all 17            all 17
 =====================================  ================  ==================
 
-=========================================  ============  ============
-Timing (flow's figures, slow corner)       rel-base-6    cts-balance
-=========================================  ============  ============
-tree stage before repair, setup WNS        -2.764        -5.612
-tree stage after repair, setup WNS         -0.644        -0.670
-tree stage, worst data path                -0.028        -0.051
-global routing before repair, setup WNS    -1.543        -1.764
-global routing, setup WNS / TNS            -0.969 / -59.6  -1.067 / -63.7
-global routing, overflowed edges           0             3
-=========================================  ============  ============
+=========================================  ===============  ===============
+Timing (flow's figures, slow corner)       rel-base-6       cts-balance
+=========================================  ===============  ===============
+tree stage before repair, setup WNS        -2.764           -5.612
+tree stage after repair, setup WNS         -0.644           -0.670
+tree stage, worst data path                -0.028           -0.051
+global routing before repair, setup WNS    -1.543           -1.764
+global routing, setup WNS / TNS            -0.969 / -59.6   -1.067 / -63.7
+global routing, overflowed edges           0                3
+=========================================  ===============  ===============
 
 The tree stage's worst before repair was new: the 43 gate copies put their
 enable net (``u_correlator.clock_enable`` and the lanes') across the die, and
@@ -122,17 +122,17 @@ The same check ran on run rel-base-6's routed database for comparison::
   cts-balance: FAIL register_skew: clk_core skew over 7220 registers 1.020 ns at the slow corner, target 0.30 ns (0 registers with useful skew apart)
   rel-base-6:  FAIL register_skew: clk_core skew over 7220 registers 0.801 ns at the slow corner, target 0.30 ns (0 registers with useful skew apart)
 
-=========================================  ============  ============
-Detailed routing, flow's extraction        rel-base-6    cts-balance
-=========================================  ============  ============
-setup WNS / TNS (ns)                       -0.641 / -9.3  -0.804 / -10.2
-hold WNS, slow corner (ns)                 +0.089        -0.119
-router markers                             0             0
-clk_core skew, own check (ns)              0.801         1.020
-earliest register (ns)                     2.416         2.386
-latest register (ns)                       3.217         3.406
-SRAM clock pins outside 0 to 0.30 ns       2 (-0.009)    1 (-0.029)
-=========================================  ============  ============
+=========================================  ===============  ===============
+Detailed routing, flow's extraction        rel-base-6       cts-balance
+=========================================  ===============  ===============
+setup WNS / TNS (ns)                       -0.641 / -9.3    -0.804 / -10.2
+hold WNS, slow corner (ns)                 +0.089           -0.119
+router markers                             0                0
+clk_core skew, own check (ns)              0.801            1.020
+earliest register (ns)                     2.416            2.386
+latest register (ns)                       3.217            3.406
+SRAM clock pins outside 0 to 0.30 ns       2 (-0.009)       1 (-0.029)
+=========================================  ===============  ===============
 
 Routing adds about 0.3 ns of skew to both trees, and more to the balanced
 one: its earliest registers (lane 0's, inside the band on the placement

@@ -1,5 +1,5 @@
 Run fin-csa-2: the final revision's ECO stage, views and sign-off
-================================================================
+=================================================================
 
 Why
 ---

@@ -1,5 +1,5 @@
 Run rel-base-7: the base revision's ECO stage and sign-off after the put-back fix
-===============================================================================
+=================================================================================
 
 Why
 ---
