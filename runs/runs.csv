@@ -82,3 +82,4 @@ cts-balance-cts,07fba60,clock tree,-0.670,-40.865,0.008,,,,trial; base from rel-
 cts-balance-grt,07fba60,global route,-1.067,-63.704,0.009,3,,1154891,trial; own clock check 0.348 ns skew at global routing (rel-base-6 0.515); setup -1.067 against -0.969 and 3 overflowed edges against 0; not adopted
 cts-balance-route,07fba60,detailed route,-0.804,-10.216,-0.119,,0,,trial; own clock check on extracted parasitics 1.020 ns skew (rel-base-6's routed database 0.801); the balance made on the placement estimate does not hold after routing; 6 threads
 signoff-fin-csa-2b,9aff9a6,sign-off (whole),-0.068157,,0.038418,,0,1254952,final; second whole run on the same database with the rtl pending row removed; recorded with --record; SIGNOFF OPEN 27 passed; open: slack; clocks; goals (each on a pending row)
+fin-disp,0fd42c4,ECO round (trial),-0.0285,,0.0392,0,0,,final; round 3 again on fin-csa-2's round-2 database with the round's legalization guard at 40 um instead of 30; fanout41053 kept upsized; setup -0.068 to -0.029; not taken further (no fill or sign-off)

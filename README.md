@@ -91,7 +91,7 @@ Figures are from the slow corner (1.08 V, 125 C) with 5% OCV unless a row says o
 | No unknown control output after reset | passes | passes (`make check-reset-x`, rel-base-7) | passes (fin-csa-2) |
 | Clock skew over the registers (own check) | 0.30 ns aimed at | 0.636 ns at the slow corner over the 7,186 registers without useful skew, which fails the check; every SRAM clock pin 0 to 0.30 ns ahead of its capture registers (`make check-clocks`, rel-base-7); 0.684 ns in eco-f; trial cts-balance reached 0.348 ns at global routing on the placement estimate and 1.020 ns after detailed routing | 1.055 ns over 7,915 registers, and the steering SRAM's A_CLK 0.058 ns late (fin-csa-2) |
 
-Runs are recorded in `runs/` (rel-base-7.rst, fin-csa-2.rst, cts-balance.rst, fin-csa.rst, rel-base-6.rst, eco-f.rst, fin-rg.rst, rel-base-5.rst, useful-skew.rst, fin-band.rst, rel-base-3.rst, eco-apart.rst, rel-base-2.rst, route-r6a.rst, eco-trials.rst, eco-rounds.rst, rel-base.rst, rel-final.rst,
+Runs are recorded in `runs/` (rel-base-7.rst, fin-csa-2.rst, cts-balance.rst, fin-disp.rst, fin-csa.rst, rel-base-6.rst, eco-f.rst, fin-rg.rst, rel-base-5.rst, useful-skew.rst, fin-band.rst, rel-base-3.rst, eco-apart.rst, rel-base-2.rst, route-r6a.rst, eco-trials.rst, eco-rounds.rst, rel-base.rst, rel-final.rst,
 fin-first.rst, fin-second.rst, closure-trials.rst and the table runs.csv).
 
 ## Status
@@ -161,7 +161,9 @@ Open:
 - The ECO round's legalization guard puts back a resized cell that legalization moves more than 30 um. In the full
   correlator area of the final revision it put back the upsized fanout buffer `fanout41053` of the final's last
   failing path in each of rounds 1 to 3 of run fin-csa-2 (31.2, 34.3 and 34.3 um), so setup repair there is in
-  effect limited to cells that fit where they stand.
+  effect limited to cells that fit where they stand. Trial fin-disp ran round 3 again with the guard at 40 um:
+  setup -0.029 ns against -0.068 ns, with no router marker (runs/fin-disp.rst); the flow keeps 30 um, since a change
+  would redo both revisions' ECO stages.
 - The ECO stage's round repairs slew on Steiner estimates before it routes and adds antenna diodes, and nothing
   repairs after that: in eco-xa, `u_correlator.acc_i[1][7]` and `[8]` saw 2.55 to 2.60 ns on their D pins (at most
   2.507), on nets that also gained diodes. The stage now counts such misses against its own bounds at the slow
