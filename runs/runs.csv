@@ -83,3 +83,5 @@ cts-balance-grt,07fba60,global route,-1.067,-63.704,0.009,3,,1154891,trial; own 
 cts-balance-route,07fba60,detailed route,-0.804,-10.216,-0.119,,0,,trial; own clock check on extracted parasitics 1.020 ns skew (rel-base-6's routed database 0.801); the balance made on the placement estimate does not hold after routing; 6 threads
 signoff-fin-csa-2b,9aff9a6,sign-off (whole),-0.068157,,0.038418,,0,1254952,final; second whole run on the same database with the rtl pending row removed; recorded with --record; SIGNOFF OPEN 27 passed; open: slack; clocks; goals (each on a pending row)
 fin-disp,0fd42c4,ECO round (trial),-0.0285,,0.0392,0,0,,final; round 3 again on fin-csa-2's round-2 database with the round's legalization guard at 40 um instead of 30; fanout41053 kept upsized; setup -0.068 to -0.029; not taken further (no fill or sign-off)
+clock-layers-grt,07fba60,global route,-0.926,-60.909,0.034,0,,,trial; cts-balance's balanced tree with clock nets on Metal4-Metal5 only (set_routing_layers -clock; not committed); before repair -1.801; 3 threads
+clock-layers-route,07fba60,detailed route,-0.558,-6.725,-0.079,,0,,trial; own clock check on extracted parasitics 1.118 ns skew (cts-balance 1.020; rel-base-6 0.801); latest registers behind two upper tree nets of 0.39 and 0.40 pF on one sg13g2_buf_8 each; not adopted; 3 threads
