@@ -165,12 +165,12 @@ Clocks and resets
      - 124.8 MHz (8.0128 ns)
      - 25 MHz (40 ns)
      - 250 ps
-     - base 2.20 to 3.02 ns, 1.00 to 1.36 ns; final 2.36 to 3.40 ns, 1.04 to 1.53 ns
+     - base 2.20 to 3.02 ns, 1.00 to 1.36 ns; final 2.36 to 3.41 ns, 1.04 to 1.59 ns
    * - ``clk_host``
      - 50 MHz (20 ns)
      - 25 MHz (40 ns)
      - 500 ps
-     - base 0.76 to 1.17 ns, 0.36 to 0.54 ns; final 1.10 to 1.79 ns, 0.50 to 0.88 ns
+     - base 0.76 to 1.17 ns, 0.36 to 0.54 ns; final 1.13 to 1.83 ns, 0.52 to 0.89 ns
 
 Hold uncertainty is 50 ps on both clocks. The two clocks are asynchronous to
 each other, and they meet inside the block only at the record FIFO and the
@@ -178,8 +178,9 @@ reset requests. ``clk_core`` is the 499.2 MHz chip rate divided by four. The ing
 budgets below count against the block's own ``clk_core``, so the channel
 estimator must be clocked by the same divided clock or a known phase of it.
 The insertion delays are the clock-tree arcs of each revision's Liberty views
-(functional mode, first table entry) from runs rel-base-7 and fin-csa-2 (views
-commit 105c35d, printed by ``scripts/view_arcs.py``). The final revision's
+(functional mode, first table entry) from runs rel-base-7 (views commit
+105c35d) and fin-eco40 (views committed with this text), printed by
+``scripts/view_arcs.py``. The final revision's
 are longer and wider, ``clk_host``'s most: its tree was built on its own
 placement, and the two revisions' trees are not matched to each other, so a
 chip that takes either revision must balance its clock tree to the views of
@@ -199,8 +200,8 @@ subtraction's) take their clock through a buffer or delay cell of their own,
 arriving at 2.73 to 3.22 ns at the slow corner against a mean of 2.67 ns:
 useful skew that the ECO stage added where their setup missed and the paths
 that they launch had the slack (run rel-base-7; the own clock check lists
-each, and runs/rel-base-5.rst explains the step). The final revision has 49
-such registers (run fin-csa-2). None of them is a port register, so the port
+each, and runs/rel-base-5.rst explains the step). The final revision has 39
+such registers (run fin-eco40). None of them is a port register, so the port
 budgets and the views' port arcs do not depend on it.
 
 Both resets are active low. Each is asserted asynchronously and released in
@@ -432,7 +433,7 @@ and input slews apply instead. The models contain the port arcs, the clock
 insertion delays and setup and hold at the inputs. Paths that start and end
 inside the block are not in them.
 
-.. list-table:: Selected arcs of the functional views (ns), base / final, views commit 105c35d
+.. list-table:: Selected arcs of the functional views (ns), base / final, from runs rel-base-7 and fin-eco40
    :header-rows: 1
 
    * - Arc
@@ -440,25 +441,25 @@ inside the block are not in them.
      - Typical
      - Fast
    * - ``cir_data`` setup to ``clk_core``, worst bit
-     - -0.15 / -0.85
+     - -0.15 / -0.84
      - -0.18 / -0.57
      - -0.18 / -0.41
    * - ``cir_data`` hold from ``clk_core``, worst bit
-     - 2.03 / 2.04
-     - 1.33 / 1.27
-     - 0.93 / 0.85
+     - 2.03 / 2.05
+     - 1.33 / 1.28
+     - 0.93 / 0.86
    * - ``clk_core`` to ``cir_ready``, 10 fF
-     - 3.55 / 3.38
-     - 2.28 / 2.09
+     - 3.55 / 3.39
+     - 2.28 / 2.10
      - 1.56 / 1.38
    * - ``rec_ready`` setup to ``clk_host``
      - 3.46 / 5.00
      - 2.04 / 2.95
      - 1.21 / 1.76
    * - ``clk_host`` to ``rec_data``, 20 fF, slowest bit
-     - 1.86 / 2.81
-     - 1.16 / 1.84
-     - 0.78 / 1.27
+     - 1.86 / 2.85
+     - 1.16 / 1.87
+     - 0.78 / 1.29
 
 ``scripts/view_arcs.py`` prints these from the three functional views. It
 takes the largest of any bit and either edge, and for the output arcs it
@@ -475,14 +476,13 @@ delay, which the chip tree must match as described under clocks.
 What was run on the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The committed views of both revisions (commit 105c35d) were built by runs
-rel-base-7 and fin-csa-2 from their databases after the ECO stage, fill and
-GDS. In each run's whole sign-off run, the sign-off tool's ``rebuilt`` check
-compared them with a fresh build and passed (7 of 7 files equal), and the
-``ir``, ``drc`` and ``lvs`` checks passed on the same layout. The base's
-views therefore carry its met timing; the final's carry its setup miss of
--0.068 ns on an internal path (``u_correlator.fill_buffer`` to
-``buffer_i``), which touches no port arc. The drop figures above are from
+The committed views of the base (commit 105c35d) were built by run
+rel-base-7, and those of the final by run fin-eco40, each from its database
+after the ECO stage, fill and GDS. In each run's whole sign-off run, the
+sign-off tool's ``rebuilt`` check compared them with a fresh build and passed
+(7 of 7 files equal), and the ``ir``, ``drc`` and ``lvs`` checks passed on the
+same layout. Both revisions' views carry met timing at sign-off (setup
++0.0467 ns for the base, +0.0287 ns for the final). The drop figures above are from
 run r6a and were not read again for these databases. The SDC files were
 written by OpenSTA from the mode constraints and were not read back by
 another tool.

@@ -47,6 +47,14 @@ set eco_relocate_registers 0
 # D driver and its leaf clock buffer; sign-off then read 2.638 ns of slew at its D pin (limit 2.507) and 180.5 ps
 # at its clock pin (limit 150)
 set eco_max_displacement 30.0
+# The final revision allows 40 um: in its run fin-csa-2 the rounds put back upsizes of the last failing path's chain
+# of seven sg13g2_buf_1 fanout buffers (u_correlator.fill_buffer to buffer_i), which legalization had moved 31.2 and
+# 34.3 um inside the full correlator area, and setup stayed at -0.068 ns; trial fin-disp ran that round 3 again
+# with 40 um and read -0.029 ns, 0 routing markers and hold met (runs/fin-disp.rst). The base keeps 30 um, with
+# which its ECO stage met timing (run rel-base-7).
+if {$::env(FLOW_RUN) eq "pex_final"} {
+  set eco_max_displacement 40.0
+}
 
 # Registers that a port reaches through combinational cells alone: at the D pin from an input port, or from the
 # Q pin to an output port. Found on the netlist, since timing queries with -from and -to left the timer's worst
