@@ -85,3 +85,5 @@ signoff-fin-csa-2b,9aff9a6,sign-off (whole),-0.068157,,0.038418,,0,1254952,final
 fin-disp,0fd42c4,ECO round (trial),-0.0285,,0.0392,0,0,,final; round 3 again on fin-csa-2's round-2 database with the round's legalization guard at 40 um instead of 30; fanout41053 kept upsized; setup -0.068 to -0.029; not taken further (no fill or sign-off)
 clock-layers-grt,07fba60,global route,-0.926,-60.909,0.034,0,,,trial; cts-balance's balanced tree with clock nets on Metal4-Metal5 only (set_routing_layers -clock; not committed); before repair -1.801; 3 threads
 clock-layers-route,07fba60,detailed route,-0.558,-6.725,-0.079,,0,,trial; own clock check on extracted parasitics 1.118 ns skew (cts-balance 1.020; rel-base-6 0.801); latest registers behind two upper tree nets of 0.39 and 0.40 pF on one sg13g2_buf_8 each; not adopted; 3 threads
+fin-eco40-eco,af574c3,ECO stage then fill,-0.0005,,0.0446,0,0,,final; fin-csa-2's clone with af574c3 picked (final's ECO legalization guard 40 um); rounds -0.128 -0.0005 -0.0013 then round 4 crashed (SIGSEGV in rsz SwapPinsMove via grt addDirtyNet); kept round 2 (1 clock-pin miss by the stage's own bound); fill passed; 4 threads; 9451 s
+signoff-fin-eco40,af574c3,sign-off (whole),0.028654,,0.04464,,0,1254786,final; recorded with --record; SIGNOFF FAIL 27 passed; failed: slack on its pending row alone (nothing fails under it); open: clocks (1 pin 218.21 ps); goals; own: floorplan fails on the final database (63.66%); clock check 1.056 ns
