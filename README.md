@@ -76,22 +76,22 @@ Figures are from the slow corner (1.08 V, 125 C) with 5% OCV unless a row says o
 | Target | Requirement | Base revision (pex_base) | Final revision (pex_final) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN with 28 checks passed; only the goals check is open, on the die-area range that misstates the outline (pending) (run rel-base-7, views commit 105c35d, recorded); the same verdict as trial eco-f's | not signed off: SIGNOFF OPEN with 27 checks passed; slack, clocks and goals open, each on a pending row (run fin-csa-2's second whole run, views commit 105c35d, recorded); its first run read SIGNOFF FAIL on a pending row left for the rtl check, which passed |
-| Setup, clk_core | >= 0 | +0.0467 ns, met (rel-base-7; 34 registers given useful skew by its ECO rounds); +0.0434 ns in eco-f | -0.068 ns on 5 endpoints, `u_correlator.fill_buffer` to `buffer_i[1][*]` (fin-csa-2, sign-off and flow alike); -0.810 ns after fin-rg's ECO stage on the RTL before the carry-select adders; -1.294 ns in fin-second |
-| Hold, both corners, both modes | >= 0 | met, +0.0203 ns (rel-base-7) | met, +0.0384 ns (fin-csa-2) |
-| Clock-pin slew, typical corner | 150 ps | 127.8 ps, met; clk_core port-register skew 0.355 ns, met (limit 0.5) (rel-base-7); 119.5 ps and 0.265 ns in eco-f | 230.65 ps on 1 of 8,049 pins, port-register skew 0.456 ns (fin-csa-2); 271.6 ps on 2 pins in fin-rg |
-| Static IR drop | 3% per rail | pass, 0.082%, fed at the crossings of an assumed chip TopMetal2 grid (rel-base-7) | pass, 0.067%, same feed (fin-csa-2) |
-| DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (rel-base-7) | the same (fin-csa-2) |
-| Antennas | none | none (rel-base-7) | none (fin-csa-2) |
-| Path turnaround (cycles per path - 16384 / lanes) | at most 100 base, 116 final | 65.7 (5,527 cycles, 3 lanes; bench, rel-base-7) | 80.7 (5,542 cycles, 3 lanes; bench, fin-csa-2) |
+| Setup, clk_core | >= 0 | +0.0467 ns, met (rel-base-7; 34 registers given useful skew by its ECO rounds); +0.0434 ns in eco-f | +0.0287 ns, met at sign-off (fin-eco40, the ECO stage's legalization guard at 40 um for the final); -0.068 ns on 5 endpoints in fin-csa-2; -0.810 ns after fin-rg's ECO stage on the RTL before the carry-select adders |
+| Hold, both corners, both modes | >= 0 | met, +0.0203 ns (rel-base-7) | met, +0.0446 ns (fin-eco40) |
+| Clock-pin slew, typical corner | 150 ps | 127.8 ps, met; clk_core port-register skew 0.355 ns, met (limit 0.5) (rel-base-7); 119.5 ps and 0.265 ns in eco-f | 218.21 ps on 1 of 8,049 pins, port-register skew 0.450 ns (fin-eco40); 230.65 ps on the same pin in fin-csa-2 |
+| Static IR drop | 3% per rail | pass, 0.082%, fed at the crossings of an assumed chip TopMetal2 grid (rel-base-7) | pass, 0.066%, same feed (fin-eco40) |
+| DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (rel-base-7) | the same (fin-eco40) |
+| Antennas | none | none (rel-base-7) | none (fin-eco40) |
+| Path turnaround (cycles per path - 16384 / lanes) | at most 100 base, 116 final | 65.7 (5,527 cycles, 3 lanes; bench, rel-base-7) | 80.7 (5,542 cycles, 3 lanes; bench, fin-eco40) |
 | Beamscan lanes | 3 to 6 | 3 | 3 |
 | Cells (synthesis, without ABC buffers) | about 30,500 base, 33,000 final | 52,515 | 56,995 (+8.5%; commit 64b6e39) |
-| Starting utilization | 48% base, about 52% final | 48.79% (`make check-floorplan`, rel-base-7); 58.89% placed with repair buffers on the final database (at most 62%) | 53.22% (`make check-floorplan`, fin-csa-2); 63.67% placed with repair buffers on the final database, over the check's 62%, which fails (fin-second: 63.52%) |
-| Outline | 3:2, fixed at RTL freeze | 2,343.36 x 1,562.24 um | the same; pins and outline proved equal to the base's by `[frozen]` (fin-csa-2) |
-| Scan shift, all eight chains | passes | passes, all eight chains (`make check-scan-shift`, rel-base-7) | passes, all eight chains (fin-csa-2) |
-| No unknown control output after reset | passes | passes (`make check-reset-x`, rel-base-7) | passes (fin-csa-2) |
-| Clock skew over the registers (own check) | 0.30 ns aimed at | 0.636 ns at the slow corner over the 7,186 registers without useful skew, which fails the check; every SRAM clock pin 0 to 0.30 ns ahead of its capture registers (`make check-clocks`, rel-base-7); 0.684 ns in eco-f; trial cts-balance reached 0.348 ns at global routing on the placement estimate and 1.020 ns after detailed routing | 1.055 ns over 7,915 registers, and the steering SRAM's A_CLK 0.058 ns late (fin-csa-2) |
+| Starting utilization | 48% base, about 52% final | 48.79% (`make check-floorplan`, rel-base-7); 58.89% placed with repair buffers on the final database (at most 62%) | 53.22% (`make check-floorplan`, fin-eco40); 63.66% placed with repair buffers on the final database, over the check's 62%, which fails (fin-csa-2: 63.67%) |
+| Outline | 3:2, fixed at RTL freeze | 2,343.36 x 1,562.24 um | the same; pins and outline proved equal to the base's by `[frozen]` (fin-eco40) |
+| Scan shift, all eight chains | passes | passes, all eight chains (`make check-scan-shift`, rel-base-7) | passes, all eight chains (fin-eco40) |
+| No unknown control output after reset | passes | passes (`make check-reset-x`, rel-base-7) | passes (fin-eco40) |
+| Clock skew over the registers (own check) | 0.30 ns aimed at | 0.636 ns at the slow corner over the 7,186 registers without useful skew, which fails the check; every SRAM clock pin 0 to 0.30 ns ahead of its capture registers (`make check-clocks`, rel-base-7); 0.684 ns in eco-f; trial cts-balance reached 0.348 ns at global routing on the placement estimate and 1.020 ns after detailed routing | 1.056 ns over 7,925 registers, and the steering SRAM's A_CLK 0.044 ns late (fin-eco40); 1.055 ns in fin-csa-2 |
 
-Runs are recorded in `runs/` (rel-base-7.rst, fin-csa-2.rst, cts-balance.rst, fin-disp.rst, fin-csa.rst, rel-base-6.rst, eco-f.rst, fin-rg.rst, rel-base-5.rst, useful-skew.rst, fin-band.rst, rel-base-3.rst, eco-apart.rst, rel-base-2.rst, route-r6a.rst, eco-trials.rst, eco-rounds.rst, rel-base.rst, rel-final.rst,
+Runs are recorded in `runs/` (fin-eco40.rst, clock-layers.rst, rel-base-7.rst, fin-csa-2.rst, cts-balance.rst, fin-disp.rst, fin-csa.rst, rel-base-6.rst, eco-f.rst, fin-rg.rst, rel-base-5.rst, useful-skew.rst, fin-band.rst, rel-base-3.rst, eco-apart.rst, rel-base-2.rst, route-r6a.rst, eco-trials.rst, eco-rounds.rst, rel-base.rst, rel-final.rst,
 fin-first.rst, fin-second.rst, closure-trials.rst and the table runs.csv).
 
 ## Status
@@ -158,12 +158,12 @@ Open:
 - The final revision's ECO rounds took up every net after about 30,000 first-pass markers; they now take up only
   the changed nets, as the base's do (commit 4a1df23). Runs fin-csa and fin-csa-2 ran the final's rounds so, and
   every round that finished left no router marker and no antenna net (closed; kept here for its history).
-- The ECO round's legalization guard puts back a resized cell that legalization moves more than 30 um. In the full
-  correlator area of the final revision it put back the upsized fanout buffer `fanout41053` of the final's last
-  failing path in each of rounds 1 to 3 of run fin-csa-2 (31.2, 34.3 and 34.3 um), so setup repair there is in
-  effect limited to cells that fit where they stand. Trial fin-disp ran round 3 again with the guard at 40 um:
-  setup -0.029 ns against -0.068 ns, with no router marker (runs/fin-disp.rst); the flow keeps 30 um, since a change
-  would redo both revisions' ECO stages.
+- The ECO round's legalization guard puts back a resized cell that legalization moves more than 30 um (40 um in
+  the final revision). In the full correlator area of the final revision, 30 um put back the upsized fanout buffer
+  `fanout41053` of the final's last failing path in each of rounds 1 to 3 of run fin-csa-2 (31.2, 34.3 and 34.3 um),
+  so setup repair there was in effect limited to cells that fit where they stand. Trial fin-disp tried 40 um on one
+  round (-0.029 ns against -0.068 ns), and run fin-eco40 made the final's whole ECO stage with it: setup +0.0287 ns at
+  sign-off (runs/fin-disp.rst, runs/fin-eco40.rst). The base keeps 30 um, with which its ECO stage met timing.
 - The ECO stage's round repairs slew on Steiner estimates before it routes and adds antenna diodes, and nothing
   repairs after that: in eco-xa, `u_correlator.acc_i[1][7]` and `[8]` saw 2.55 to 2.60 ns on their D pins (at most
   2.507), on nets that also gained diodes. The stage now counts such misses against its own bounds at the slow
@@ -174,24 +174,33 @@ Open:
   117 of 117 in r6f), because it removes any rebuffer cell that a buffer drives through a net of one load, not only
   chains of them; setup repair is then in effect sizing only.
 - Clock skew over the registers: 0.636 ns against the 0.30 ns aimed at over the registers without useful skew
-  (run rel-base-7; 0.684 ns in eco-f), and 1.055 ns on the final revision (fin-csa-2), whose steering SRAM clock
-  pin also arrives 0.058 ns after its DOUT registers. The own clock check fails on both. Three attempts on the
+  (run rel-base-7; 0.684 ns in eco-f), and 1.056 ns on the final revision (fin-eco40), whose steering SRAM clock
+  pin also arrives 0.044 ns after its DOUT registers. The own clock check fails on both. Three attempts on the
   tree are recorded: repeaters on long clock wires and leaf buffers for registers on wide nets
   (runs/closure-trials.rst), and trial cts-balance's leaf balancing after the tree (runs/cts-balance.rst), which
   took the base's tree from 0.515 to 0.348 ns at global routing on the placement estimate, but read 1.020 ns
   after detailed routing on extracted parasitics (rel-base-6's tree: 0.801 ns) and cost 0.16 ns of setup; it is off
-  in the release flow (`CTS_BALANCE=1` turns it on). The trunk that the plan asks for is not
+  in the release flow (`CTS_BALANCE=1` turns it on). A fourth attempt, trial clock-layers (runs/clock-layers.rst),
+  routed the balanced tree's clock nets on Metal4 and Metal5 only, the layer that the tree stage estimates them with:
+  1.118 ns after routing. Its latest registers (`u_ingress.tmpl_s0` and `tmpl_s1`) sit behind two upper tree nets of
+  0.39 and 0.40 pF, each on one `sg13g2_buf_8`, whatever layers they take; so the cause is the tree builder's long
+  upper levels, which the plan's trunk would replace. The trunk that the plan asks for is not
   built. The check keeps a register out of the
   item by the name of its clock driver (`eco_skew_*`) and prints each such register, so a register put behind a
   buffer of that name by other means would also be left out.
-- The final revision's setup (-0.068 ns on 5 endpoints) and one clock pin's slew (230.65 ps), after three
-  attempts (fin-rg, fin-csa, fin-csa-2); causes under Release 1.0 and in runs/fin-csa-2.rst.
-- The final revision's floorplan check fails on its final database: 63.67% placed with repair buffers against its
-  own bound of 62% (53.22% at the start and 58.98% after placement, both passing; fin-csa-2).
-- OpenROAD crashed in three ECO rounds, each time inside `repair_timing` and each time in a global router
-  callback: in a pin swap (`SwapPinsMove`, run rel-base-6's round 4), in the router's pin positions for a buffered
-  net (run fin-csa's round 5) and in a sizing move (`SizeUpMove` to `GRouteDbCbk::instItermsDirty`, run
-  fin-csa-2's round 4). The stage kept the round before each, as it is written to. No crash is worked round.
+- The final revision's one clock pin over the slew limit (218.21 ps at the typical corner,
+  `u_subtract.channel_coef[1].coef_copy[7]_reg/CLK`; 230.65 ps in fin-csa-2, and 2 pins in fin-rg): the ECO stage
+  counts it against its own slow-corner bound in every round and clears it in none (runs/fin-eco40.rst).
+- The final revision's floorplan check fails on its final database: 63.66% placed with repair buffers against its
+  own bound of 62% (53.22% at the start and 58.98% after placement, both passing; fin-eco40; 63.67% in fin-csa-2).
+- OpenROAD crashed in four ECO rounds, each time inside `repair_timing` and each time in a global router
+  callback: in a pin swap (`SwapPinsMove` to `GlobalRouter::addDirtyNet`, run rel-base-6's round 4 and run
+  fin-eco40's round 4), in the router's pin positions for a buffered net (run fin-csa's round 5) and in a sizing
+  move (`SizeUpMove` to `GRouteDbCbk::instItermsDirty`, run fin-csa-2's round 4). The stage kept the round before
+  each, as it is written to, and runs no round after a crash. No crash is worked round.
+- The ECO stage chooses its round by the figures of its extraction session (`flow/extract.tcl`). On run
+  fin-eco40's round 2 that session read -0.0005 ns of setup, while the next round's session on the same SPEF files
+  read +0.029 ns and sign-off +0.0287 ns (in fin-csa-2 they agreed). The cause was not looked for.
 - The flow's own session times the reset pins through the test-mode bypass against the functional 8 ns bound (see
   runs/route-r6a.rst).
 
