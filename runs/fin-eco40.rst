@@ -107,7 +107,21 @@ Each script's self-test caught its damaged copies.
 Second run
 ----------
 
-(Filled in below when the run ends.)
+The pending list's slack row was removed (in main and in the clone), and
+the whole sign-off run was made again on the same database and views with
+``--record`` (``signoff run signoff/pex_final.toml -j 6 --record``, 62
+minutes)::
+
+  PASS  slack        42 of 42 items passed, 358 s
+  PASS  frozen       2 of 2 items passed, 436 s
+  OPEN  clocks       14 of 16 items passed, 568 s
+  PASS  drc          3 of 3 items passed, 3700 s
+  OPEN  goals        4 of 5 items passed, 0 s
+  SIGNOFF OPEN pex_final (not signed off): 28 passed; open: clocks, goals; not applicable: lock, levels, faults, record
+
+Its figures are those of the first run (runs/signoff.csv). The final
+revision's open items are now the one clock pin's slew and the die-area
+range that misstates the outline, each on a pending row.
 
 Weakness found
 --------------

@@ -87,3 +87,4 @@ clock-layers-grt,07fba60,global route,-0.926,-60.909,0.034,0,,,trial; cts-balanc
 clock-layers-route,07fba60,detailed route,-0.558,-6.725,-0.079,,0,,trial; own clock check on extracted parasitics 1.118 ns skew (cts-balance 1.020; rel-base-6 0.801); latest registers behind two upper tree nets of 0.39 and 0.40 pF on one sg13g2_buf_8 each; not adopted; 3 threads
 fin-eco40-eco,af574c3,ECO stage then fill,-0.0005,,0.0446,0,0,,final; fin-csa-2's clone with af574c3 picked (final's ECO legalization guard 40 um); rounds -0.128 -0.0005 -0.0013 then round 4 crashed (SIGSEGV in rsz SwapPinsMove via grt addDirtyNet); kept round 2 (1 clock-pin miss by the stage's own bound); fill passed; 4 threads; 9451 s
 signoff-fin-eco40,af574c3,sign-off (whole),0.028654,,0.04464,,0,1254786,final; recorded with --record; SIGNOFF FAIL 27 passed; failed: slack on its pending row alone (nothing fails under it); open: clocks (1 pin 218.21 ps); goals; own: floorplan fails on the final database (63.66%); clock check 1.056 ns
+signoff-fin-eco40b,af574c3,sign-off (whole),0.028654,,0.04464,,0,1254786,final; second whole run on the same database and views with the slack pending row removed; recorded with --record; SIGNOFF OPEN 28 passed; open: clocks (1 pin 218.21 ps); goals (die-area misstatement)

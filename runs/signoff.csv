@@ -19,17 +19,17 @@ pex_base,wire_length_um,4.07025e+06
 pex_final,bench_cycles,178024
 pex_final,bench_cycles_per_path,5542
 pex_final,bench_lanes,3
-pex_final,cell_area_um2,1.25495e+06
+pex_final,cell_area_um2,1.25479e+06
 pex_final,core_area_um2,3.49961e+06
 pex_final,die_area_um2,3.66089e+06
 pex_final,excepted_endpoints,404
 pex_final,exceptions,12
-pex_final,hold_slack_ns,0.038418
+pex_final,hold_slack_ns,0.04464
 pex_final,max_delays_ns,8
 pex_final,path_turnaround_cycles,80.6667
 pex_final,period_ns,8.0128
-pex_final,power_mw,96.0036
-pex_final,setup_slack_ns,-0.068157
+pex_final,power_mw,95.9675
+pex_final,setup_slack_ns,0.028654
 pex_final,synth_cells,59593
 pex_final,timed_endpoints,35292
-pex_final,wire_length_um,4.30747e+06
+pex_final,wire_length_um,4.30534e+06

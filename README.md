@@ -14,8 +14,8 @@ and pin list.
 
 ![Routed layout](doc/figures/routed.png)
 
-The routed picture shows the base revision from run rel-base-7, the database of its sign-off run (ECO stage at commit 9aff9a6, drawn
-from its GDS by `flow/routed_image.py`): eight
+The routed picture shows the base revision from run rel-base-7 (ECO stage at commit 9aff9a6, drawn from its GDS by
+`flow/routed_image.py`); run clean-base's database is byte-identical to it: eight
 512x32 CIR SRAMs (blue) in two columns of four rows facing each other across channels C1 and C2, the 64x64 steering
 SRAM in band M, the east region with the lanes, winner and record FIFO, the vertical TopMetal1 supply straps, and the
 empty keep-out at the south-east corner.
@@ -30,44 +30,31 @@ split between the banks and the lanes whose results it takes. No unit is guided 
 
 ## Release 1.0
 
-Release 1.0 is this commit's state. Neither revision has SIGNOFF PASS, so `signoff run --release` was not run.
+Release 1.0 is this commit's state. Neither revision has SIGNOFF PASS, so `signoff run --release` was not run. The
+base's only open item is the goals check's die-area range, which misstates the frozen outline (pending).
 
-Both runs below ran the flow of commit 9aff9a6. This commit's flow differs from it only in make's rebuild rules
-(outline and views judged on content) and in the clock tree stage's optional leaf balancing, which is off unless
-`CTS_BALANCE=1`; with it off, the stages run the same commands. A build folder made at 9aff9a6 is still made again
-from the clock tree stage on, because that stage's script changed.
-
-- Base revision: SIGNOFF OPEN with 28 checks passed, recorded with `--record` (runs/signoff.csv), in run rel-base-7
-  (runs/rel-base-7.rst; views commit 105c35d). Only the goals check is open, on the die-area range that misstates
-  the outline (pending). Setup +0.0467 ns and hold +0.0203 ns, in both modes at every corner; the worst clock pin
-  sees 127.8 ps at the typical corner (limit 150), and port-register skew is 0.355 ns (limit 0.5). DRC, LVS, IR
-  (0.082%), antennas, equivalence, gate-level simulation, the rtl check and mutants (86.7%) pass.
-  - How it was made: run rel-base-6 made the base from a clean checkout of commit 6a0496d with an empty build folder
-    through detailed routing (-0.641 ns, 0 markers, the same figures as run rel-base). Its ECO stage met timing,
-    but its fill stage failed on cells put back after legalization with a flipped orientation. Commit b5720bf
-    corrected that. Run rel-base-7 then brought the same clone to commit 9aff9a6, and make redid the ECO stage and
-    every stage after it, with equal stamps for the stages before. Five ECO rounds reached +0.047 ns. So the
-    database comes from one clean checkout and one build folder, but from two make invocations at two commits;
-    no input of the stages through detailed routing differs between them.
-  - Own scripts: see the table below and runs/rel-base-7.rst. The clock check fails its register-skew target.
-- Final revision: not signed off. Run fin-csa-2 (runs/fin-csa-2.rst) took run fin-csa's routing of the carry-select
-  RTL (commit 64b6e39) through the ECO stage at commit 9aff9a6: setup -0.068 ns on 5 endpoints, all from
-  `u_correlator.fill_buffer` to `u_correlator.buffer_i[1][*]`, equal at sign-off and on the flow's extraction;
-  hold +0.038 ns. Its first whole sign-off run read SIGNOFF FAIL with 26 checks passed: the rtl check passed, and
-  the pending list still held a row for it, which sign-off counts as a failure; slack (that path), clocks (one
-  clock pin at 230.65 ps at the typical corner) and goals (die area) were open. Pins and outline were proved
-  equal to the base's (`frozen`), and DRC, LVS, IR (0.067%), antennas, equivalence, gate-level simulation and
-  mutants (90.0%) passed. With that row gone, a second whole run on the same database and views, recorded with
-  `--record`, read SIGNOFF OPEN with 27 checks passed, open: slack, clocks and goals, each on a pending row.
-  - Cause of the setup miss: the launch register's clock leaf arrives 0.46 ns after its capture registers' gated
-    leaf, and the path's chain of seven `sg13g2_buf_1` fanout buffers keeps its weak cells, because the ECO round
-    puts back an upsized buffer that legalization moves more than 30 um in the full correlator area. The fourth ECO
-    round crashed inside OpenROAD's setup repair, so the stage kept round 3. Earlier attempts on the final's setup:
-    fin-rg (-0.810 ns, refinement carry chain, fixed by DR-32) and fin-csa (-0.069 ns, fill stage failed).
-- Not done: one `make signoff` from a clean checkout with an empty build folder for both levels at one commit.
-  Each level takes about six hours at 7 threads from synthesis through sign-off (about three to detailed routing,
-  two for the ECO stage's five rounds, one for fill, views and the sign-off command), and `make signoff` runs the
-  two levels one after the other.
+- Base revision: run clean-base (runs/clean-base.rst) made it by `make RUN=pex_base signoff-level`, the target that
+  `make signoff` runs for each level, in one make invocation from a clean clone of commit af574c3 with no build
+  folder. The flow files of af574c3 are this commit's. SIGNOFF OPEN with 28 checks passed, recorded with `--record`
+  (runs/signoff.csv); only goals is open. Setup +0.0467 ns and hold +0.0203 ns, in both modes at every corner; the
+  worst clock pin sees 127.8 ps at the typical corner (limit 150), and port-register skew is 0.355 ns (limit 0.5).
+  DRC, LVS, IR (0.082%), antennas, equivalence, gate-level simulation, the rtl check and mutants (86.7%) pass.
+  - The run took 4 h 10 min from synthesis to GDS at 11 threads (ECO stage 1 h 42 min), then about 1 h 30 min for
+    views, the sign-off command and the own scripts. Every database, netlist and view that it made is byte-identical
+    to run rel-base-7's (made by two invocations at two commits), so the committed views (commit 105c35d) stand.
+  - Own scripts: see the table below. The clock check fails its register-skew target (0.636 ns against 0.30 ns)
+    after four attempts, listed under Open.
+- Final revision: run fin-eco40 (runs/fin-eco40.rst) took run fin-csa's routing of the carry-select RTL (commit
+  64b6e39) through this commit's ECO stage, whose legalization guard is 40 um for the final, then fill, GDS, views
+  and whole sign-off runs, in a clone, by two make invocations at two commits. Setup +0.0287 ns and hold +0.0446 ns
+  at sign-off, both met. Its first whole run read SIGNOFF FAIL only because the pending list still held the slack
+  row, under which nothing failed. A second whole run on the same database and views with the row removed, recorded
+  with `--record`, read SIGNOFF OPEN with 28 checks passed. Open: one clock pin at 218.21 ps (typical corner) and
+  goals (die area), each on a pending row.
+  Pins and outline are proved equal to the base's (`frozen`); DRC, LVS, IR (0.066%), antennas, equivalence,
+  gate-level simulation, the rtl check and mutants (90.0%) pass.
+- Not done: one `make signoff` for both levels in one invocation. It runs the levels one after the other, at about
+  5.5 to 6 hours each.
 
 ## Targets and results
 
@@ -75,23 +62,23 @@ Figures are from the slow corner (1.08 V, 125 C) with 5% OCV unless a row says o
 
 | Target | Requirement | Base revision (pex_base) | Final revision (pex_final) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN with 28 checks passed; only the goals check is open, on the die-area range that misstates the outline (pending) (run rel-base-7, views commit 105c35d, recorded); the same verdict as trial eco-f's | not signed off: SIGNOFF OPEN with 27 checks passed; slack, clocks and goals open, each on a pending row (run fin-csa-2's second whole run, views commit 105c35d, recorded); its first run read SIGNOFF FAIL on a pending row left for the rtl check, which passed |
-| Setup, clk_core | >= 0 | +0.0467 ns, met (rel-base-7; 34 registers given useful skew by its ECO rounds); +0.0434 ns in eco-f | +0.0287 ns, met at sign-off (fin-eco40, the ECO stage's legalization guard at 40 um for the final); -0.068 ns on 5 endpoints in fin-csa-2; -0.810 ns after fin-rg's ECO stage on the RTL before the carry-select adders |
-| Hold, both corners, both modes | >= 0 | met, +0.0203 ns (rel-base-7) | met, +0.0446 ns (fin-eco40) |
-| Clock-pin slew, typical corner | 150 ps | 127.8 ps, met; clk_core port-register skew 0.355 ns, met (limit 0.5) (rel-base-7); 119.5 ps and 0.265 ns in eco-f | 218.21 ps on 1 of 8,049 pins, port-register skew 0.450 ns (fin-eco40); 230.65 ps on the same pin in fin-csa-2 |
-| Static IR drop | 3% per rail | pass, 0.082%, fed at the crossings of an assumed chip TopMetal2 grid (rel-base-7) | pass, 0.066%, same feed (fin-eco40) |
-| DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (rel-base-7) | the same (fin-eco40) |
-| Antennas | none | none (rel-base-7) | none (fin-eco40) |
-| Path turnaround (cycles per path - 16384 / lanes) | at most 100 base, 116 final | 65.7 (5,527 cycles, 3 lanes; bench, rel-base-7) | 80.7 (5,542 cycles, 3 lanes; bench, fin-eco40) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN with 28 checks passed; only the goals check is open, on the die-area range that misstates the outline (pending) (run clean-base, one `make signoff-level` from a clean clone of commit af574c3, recorded; views commit 105c35d); the same verdict as runs rel-base-7 and eco-f | not signed off: SIGNOFF OPEN with 28 checks passed; clocks (1 pin at 218.21 ps) and goals open, each on a pending row (run fin-eco40's second whole run, recorded); its first run read SIGNOFF FAIL only on the pending slack row, under which nothing failed |
+| Setup, clk_core | >= 0 | +0.0467 ns, met (clean-base, af574c3; 34 registers given useful skew by its ECO rounds); the same in rel-base-7 | +0.0287 ns, met at sign-off (fin-eco40, the ECO stage's legalization guard at 40 um for the final); -0.068 ns on 5 endpoints in fin-csa-2; -0.810 ns after fin-rg's ECO stage on the RTL before the carry-select adders |
+| Hold, both corners, both modes | >= 0 | met, +0.0203 ns (clean-base) | met, +0.0446 ns (fin-eco40) |
+| Clock-pin slew, typical corner | 150 ps | 127.8 ps, met; clk_core port-register skew 0.355 ns, met (limit 0.5) (clean-base); 119.5 ps and 0.265 ns in eco-f | 218.21 ps on 1 of 8,049 pins, port-register skew 0.450 ns (fin-eco40); 230.65 ps on the same pin in fin-csa-2 |
+| Static IR drop | 3% per rail | pass, 0.082%, fed at the crossings of an assumed chip TopMetal2 grid (clean-base) | pass, 0.066%, same feed (fin-eco40) |
+| DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (clean-base) | the same (fin-eco40) |
+| Antennas | none | none (clean-base) | none (fin-eco40) |
+| Path turnaround (cycles per path - 16384 / lanes) | at most 100 base, 116 final | 65.7 (5,527 cycles, 3 lanes; bench, clean-base) | 80.7 (5,542 cycles, 3 lanes; bench, fin-eco40) |
 | Beamscan lanes | 3 to 6 | 3 | 3 |
 | Cells (synthesis, without ABC buffers) | about 30,500 base, 33,000 final | 52,515 | 56,995 (+8.5%; commit 64b6e39) |
-| Starting utilization | 48% base, about 52% final | 48.79% (`make check-floorplan`, rel-base-7); 58.89% placed with repair buffers on the final database (at most 62%) | 53.22% (`make check-floorplan`, fin-eco40); 63.66% placed with repair buffers on the final database, over the check's 62%, which fails (fin-csa-2: 63.67%) |
+| Starting utilization | 48% base, about 52% final | 48.79% (`make check-floorplan`, clean-base); 58.89% placed with repair buffers on the final database (at most 62%) | 53.22% (`make check-floorplan`, fin-eco40); 63.66% placed with repair buffers on the final database, over the check's 62%, which fails (fin-csa-2: 63.67%) |
 | Outline | 3:2, fixed at RTL freeze | 2,343.36 x 1,562.24 um | the same; pins and outline proved equal to the base's by `[frozen]` (fin-eco40) |
-| Scan shift, all eight chains | passes | passes, all eight chains (`make check-scan-shift`, rel-base-7) | passes, all eight chains (fin-eco40) |
-| No unknown control output after reset | passes | passes (`make check-reset-x`, rel-base-7) | passes (fin-eco40) |
-| Clock skew over the registers (own check) | 0.30 ns aimed at | 0.636 ns at the slow corner over the 7,186 registers without useful skew, which fails the check; every SRAM clock pin 0 to 0.30 ns ahead of its capture registers (`make check-clocks`, rel-base-7); 0.684 ns in eco-f; trial cts-balance reached 0.348 ns at global routing on the placement estimate and 1.020 ns after detailed routing | 1.056 ns over 7,925 registers, and the steering SRAM's A_CLK 0.044 ns late (fin-eco40); 1.055 ns in fin-csa-2 |
+| Scan shift, all eight chains | passes | passes, all eight chains (`make check-scan-shift`, clean-base) | passes, all eight chains (fin-eco40) |
+| No unknown control output after reset | passes | passes (`make check-reset-x`, clean-base) | passes (fin-eco40) |
+| Clock skew over the registers (own check) | 0.30 ns aimed at | 0.636 ns at the slow corner over the 7,186 registers without useful skew, which fails the check; every SRAM clock pin 0 to 0.30 ns ahead of its capture registers (`make check-clocks`, clean-base); 0.684 ns in eco-f; trial cts-balance reached 0.348 ns at global routing on the placement estimate and 1.020 ns after detailed routing, trial clock-layers 1.118 ns | 1.056 ns over 7,925 registers, and the steering SRAM's A_CLK 0.044 ns late (fin-eco40); 1.055 ns in fin-csa-2 |
 
-Runs are recorded in `runs/` (fin-eco40.rst, clock-layers.rst, rel-base-7.rst, fin-csa-2.rst, cts-balance.rst, fin-disp.rst, fin-csa.rst, rel-base-6.rst, eco-f.rst, fin-rg.rst, rel-base-5.rst, useful-skew.rst, fin-band.rst, rel-base-3.rst, eco-apart.rst, rel-base-2.rst, route-r6a.rst, eco-trials.rst, eco-rounds.rst, rel-base.rst, rel-final.rst,
+Runs are recorded in `runs/` (clean-base.rst, fin-eco40.rst, clock-layers.rst, rel-base-7.rst, fin-csa-2.rst, cts-balance.rst, fin-disp.rst, fin-csa.rst, rel-base-6.rst, eco-f.rst, fin-rg.rst, rel-base-5.rst, useful-skew.rst, fin-band.rst, rel-base-3.rst, eco-apart.rst, rel-base-2.rst, route-r6a.rst, eco-trials.rst, eco-rounds.rst, rel-base.rst, rel-final.rst,
 fin-first.rst, fin-second.rst, closure-trials.rst and the table runs.csv).
 
 ## Status
@@ -125,14 +112,16 @@ Closed:
   buffered at their pins, every port buffered), antennas, crossings and exceptions.
 - The project's own scripts, each with a self-test on damaged inputs: the floorplan and scan check, the clock check
   (now with insertion and skew by region and unit), the scan shift simulation and the four-state reset simulation.
-- The base revision at sign-off from its own clean-checkout build folder (run rel-base-7): SIGNOFF OPEN with only
-  the die-area misstatement open. The ECO rounds' put-back of a displaced resized cell now restores the cell's
+- The base revision at sign-off by one `make RUN=pex_base signoff-level` from a clean clone of commit af574c3 with
+  no build folder (run clean-base): SIGNOFF OPEN with only the die-area misstatement open, every database and view
+  byte-identical to run rel-base-7's (two invocations at two commits). The ECO rounds' put-back of a displaced resized cell now restores the cell's
   orientation too (commit b5720bf); without it, run rel-base-6's fill stage found 11 cells off the VDD grid.
 - The final revision through the whole flow, the ECO stage, fill, GDS, views and whole sign-off runs, with pins and
-  outline proved equal to the base's and its `rtl` check passing on its layout (run fin-csa-2).
+  outline proved equal to the base's and its `rtl` check passing on its layout (run fin-csa-2), and its setup and
+  hold met at sign-off (+0.0287 ns and +0.0446 ns, run fin-eco40).
 - CI time: `.ci/run` (which calls `make ci`) passed in 851 s (14.2 minutes) in CI at the landing of commit 9aff9a6,
   within the 20-minute aim; the landing before took 1,347 s.
-- Hand-off views of both revisions from runs rel-base-7 and fin-csa-2 (`make views`), integration notes (`doc/integration.rst`), and IR-drop sources where an
+- Hand-off views of both revisions from runs rel-base-7 (equal to run clean-base's) and fin-eco40 (`make views`), integration notes (`doc/integration.rst`), and IR-drop sources where an
   assumed chip TopMetal2 grid crosses the block's TopMetal1 straps (`make power-sources`).
 
 Open:
@@ -174,7 +163,7 @@ Open:
   117 of 117 in r6f), because it removes any rebuffer cell that a buffer drives through a net of one load, not only
   chains of them; setup repair is then in effect sizing only.
 - Clock skew over the registers: 0.636 ns against the 0.30 ns aimed at over the registers without useful skew
-  (run rel-base-7; 0.684 ns in eco-f), and 1.056 ns on the final revision (fin-eco40), whose steering SRAM clock
+  (runs clean-base and rel-base-7; 0.684 ns in eco-f), and 1.056 ns on the final revision (fin-eco40), whose steering SRAM clock
   pin also arrives 0.044 ns after its DOUT registers. The own clock check fails on both. Three attempts on the
   tree are recorded: repeaters on long clock wires and leaf buffers for registers on wide nets
   (runs/closure-trials.rst), and trial cts-balance's leaf balancing after the tree (runs/cts-balance.rst), which
