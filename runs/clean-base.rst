@@ -61,4 +61,45 @@ at 11 threads as at 7, and from one invocation as from two.
 Sign-off
 --------
 
-(Filled in below when the run ends.)
+GDS was written at 18:02 (4 h 10 min after the start), the views by 18:11,
+and the whole sign-off run (``-j 8``, ``--record``) ran from 18:11 to 19:06::
+
+  PASS  rebuilt      7 of 7 items passed, 2 s
+  PASS  slack        42 of 42 items passed, 324 s
+  PASS  clocks       16 of 16 items passed, 500 s
+  PASS  lvs          11 of 11 items passed, 1264 s
+  PASS  ir           2 of 2 items passed, 1494 s
+  PASS  mutants      2 of 2 items passed, 1501 s
+  PASS  drc          3 of 3 items passed, 3273 s
+  OPEN  goals        4 of 5 items passed, 0 s
+  SIGNOFF OPEN pex_base (not signed off): 28 passed; open: goals; not applicable: lock, frozen, levels, faults, record
+
+Every other check passed as well (design, size, bench, placement,
+structure, antenna, coverage, crossings, equiv, grid, parasitics,
+electrical, corners, macros, exceptions, constrained, sdc, power, routing,
+gatesim, rtl). The open goal is the die-area range, which misstates the
+outline (pending). The recorded figures in runs/signoff.csv are equal to
+run rel-base-7's, digit for digit (``diff`` of the two files' base rows):
+setup +0.046739 ns, hold +0.020277 ns, clock-pin slew 127.776 ps at the
+typical corner, port-register skew 0.355 ns, IR 0.082%, mutants 86.7%,
+cell area 1,160,663 um2, wire length 4,070,250 um.
+
+Own scripts (``make signoff-scripts``, 19:06 to about 19:30):
+
+- floorplan check: passes at the start (48.79%, target 48% within 1 point),
+  on the placed database (54.35%) and on the final one (58.89%, at most
+  62%); its self-test caught every damaged copy;
+- scan shift: ``scan shift: PASS, 8 chains``; its self-test passes;
+- reset simulation: ``reset x: PASS, 4 outputs``; its self-test passes;
+- clock check: fails its register-skew target, and its self-test passes::
+
+    FAIL register_skew: clk_core skew over 7186 registers 0.636 ns at the slow corner, target 0.30 ns (34 registers with useful skew apart)
+    PASS sram_clock_lead: 0 SRAM clock pins outside 0 to 0.30 ns ahead of their capture registers
+
+So make signoff-level fails at its end, on the clock check alone. The
+skew's four attempts and cause are in runs/cts-balance.rst,
+runs/clock-layers.rst and runs/closure-trials.rst, and in the pending row
+``clock_check``.
+
+Not done: ``make signoff`` for both levels in one invocation. The base alone
+took about 5 h 35 min from the clone to the last own script at 11 threads.

@@ -88,3 +88,4 @@ clock-layers-route,07fba60,detailed route,-0.558,-6.725,-0.079,,0,,trial; own cl
 fin-eco40-eco,af574c3,ECO stage then fill,-0.0005,,0.0446,0,0,,final; fin-csa-2's clone with af574c3 picked (final's ECO legalization guard 40 um); rounds -0.128 -0.0005 -0.0013 then round 4 crashed (SIGSEGV in rsz SwapPinsMove via grt addDirtyNet); kept round 2 (1 clock-pin miss by the stage's own bound); fill passed; 4 threads; 9451 s
 signoff-fin-eco40,af574c3,sign-off (whole),0.028654,,0.04464,,0,1254786,final; recorded with --record; SIGNOFF FAIL 27 passed; failed: slack on its pending row alone (nothing fails under it); open: clocks (1 pin 218.21 ps); goals; own: floorplan fails on the final database (63.66%); clock check 1.056 ns
 signoff-fin-eco40b,af574c3,sign-off (whole),0.028654,,0.04464,,0,1254786,final; second whole run on the same database and views with the slack pending row removed; recorded with --record; SIGNOFF OPEN 28 passed; open: clocks (1 pin 218.21 ps); goals (die-area misstatement)
+clean-base,af574c3,synthesis to sign-off,0.046739,,0.020277,0,0,1160663,base by one make RUN=pex_base signoff-level from a clean clone with no build folder; 11 threads; GDS after 4 h 10 min; databases netlist and views byte-identical to rel-base-7; recorded with --record; SIGNOFF OPEN 28 passed; open: goals (die-area misstatement); own: clock check fails (0.636 ns) the rest pass
