@@ -119,8 +119,8 @@ Closed:
 - The final revision through the whole flow, the ECO stage, fill, GDS, views and whole sign-off runs, with pins and
   outline proved equal to the base's and its `rtl` check passing on its layout (run fin-csa-2), and its setup and
   hold met at sign-off (+0.0287 ns and +0.0446 ns, run fin-eco40).
-- CI time: `.ci/run` (which calls `make ci`) passed in 851 s (14.2 minutes) in CI at the landing of commit 9aff9a6,
-  within the 20-minute aim; the landing before took 1,347 s.
+- CI time: `.ci/run` (which calls `make ci`) passed in 1,108 s (18.5 minutes) in CI at the landing of commit afbd109,
+  within the 20-minute aim; the landing of 9aff9a6 took 851 s.
 - Hand-off views of both revisions from runs rel-base-7 (equal to run clean-base's) and fin-eco40 (`make views`), integration notes (`doc/integration.rst`), and IR-drop sources where an
   assumed chip TopMetal2 grid crosses the block's TopMetal1 straps (`make power-sources`).
 
