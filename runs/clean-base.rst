@@ -84,7 +84,7 @@ setup +0.046739 ns, hold +0.020277 ns, clock-pin slew 127.776 ps at the
 typical corner, port-register skew 0.355 ns, IR 0.082%, mutants 86.7%,
 cell area 1,160,663 um2, wire length 4,070,250 um.
 
-Own scripts (``make signoff-scripts``, 19:06 to about 19:30):
+Own scripts (``make signoff-scripts``, 19:06 to 19:34; make then ended with status 2, after 341 min 43 s):
 
 - floorplan check: passes at the start (48.79%, target 48% within 1 point),
   on the placed database (54.35%) and on the final one (58.89%, at most
@@ -102,4 +102,4 @@ runs/clock-layers.rst and runs/closure-trials.rst, and in the pending row
 ``clock_check``.
 
 Not done: ``make signoff`` for both levels in one invocation. The base alone
-took about 5 h 35 min from the clone to the last own script at 11 threads.
+took 5 h 42 min from the clone to the last own script at 11 threads.
