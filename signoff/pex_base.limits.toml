@@ -99,8 +99,8 @@ figure = "path_turnaround_cycles"
 value = "bench_cycles_per_path - 16384 / bench_lanes"
 max = 100
 
-# The outline fixed at base RTL freeze: 2,343.36 x 1,562.24 um, a 3:2 rectangle
+# The outline fixed at base RTL freeze: 2,343.36 x 1,562.24 um (3,660,890.73 um2), a 3:2 rectangle
 [[goal]]
 figure = "die_area_um2"
-min = 3660891
-max = 3660892
+min = 3660890
+max = 3660891
