@@ -357,16 +357,14 @@ module pex_ingress
   assign cfg_paths = paths_q;
   assign cfg_threshold = threshold_q;
 
-  // write the steering table
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      steer_we_q <= 1'b0;
-      steer_addr_q <= 6'd0;
-    end else begin
-      steer_we_q <= pop_config & (config_addr[7:6] == REG_STEER_BASE[7:6]);
-      if (pop_config) begin
-        steer_addr_q <= config_addr[5:0];
-      end
+  // Write the steering table. The table keeps its contents through a core
+  // reset, so every input of its macro comes from a register without a
+  // reset, which changes only at a clock edge. In reset pop_config is low,
+  // so the write enable clears at the first edge.
+  always_ff @(posedge clk) begin
+    steer_we_q <= pop_config & (config_addr[7:6] == REG_STEER_BASE[7:6]);
+    if (pop_config) begin
+      steer_addr_q <= config_addr[5:0];
     end
   end
 

@@ -208,7 +208,7 @@ module pex_refine
 
   always_ff @(posedge clk) begin
     if (numerator_valid && !numerator_end) begin
-      assert (denominator > 0 && numerator <= 33'(denominator) && -numerator <= 33'(denominator));
+      assert (denominator > 0 && 34'(numerator) <= denominator && -34'(numerator) <= denominator);
     end
   end
 

@@ -303,42 +303,52 @@ module pex_search_ctrl
   // than read, because a read for lane 3 would meet the next early fetch.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch <= 1'b0;
-      fetch_dir <= '0;
       fetch_first <= 1'b0;
       fetch_second <= 1'b0;
       word_advance <= 1'b0;
       word_change <= '0;
     end else begin
-      fetch <= 1'b0;
       fetch_first <= 1'b0;
       fetch_second <= 1'b0;
       word_advance <= 1'b0;
       word_change <= word_change >> 1;
       if (fetch_step) begin
-        fetch <= 1'b1;
         fetch_first <= 1'b1;
         fetch_second <= !fetch_last_tile;
         word_change <= next_change;
-        if (fetch_last_tile) begin
-          fetch_dir <= 6'(fetch_hyp / 9'(MODULUS));
-        end else begin
-          fetch_dir <= scan_count[7:2];
-        end
       end else if (word_change[0]) begin
         if (SECOND_GROUP) begin
           word_advance <= 1'b1;
         end else begin
-          fetch <= 1'b1;
           fetch_first <= 1'b1;
-          fetch_dir <= fetch_dir + 6'd1;
         end
       end
       if (fetch_ahead) begin
-        fetch <= 1'b1;
         fetch_second <= 1'b1;
-        fetch_dir <= 6'((fetch_hyp + 9'd4) / 9'(MODULUS));
       end
+    end
+  end
+
+  // The steering macro keeps its contents through a core reset, so its
+  // enable and address come from registers without a reset, which change
+  // only at a clock edge. In reset the state is IDLE and word_change is
+  // clear, so the enable clears at the first edge.
+  always_ff @(posedge clk) begin
+    fetch <= 1'b0;
+    if (fetch_step) begin
+      fetch <= 1'b1;
+      if (fetch_last_tile) begin
+        fetch_dir <= 6'(fetch_hyp / 9'(MODULUS));
+      end else begin
+        fetch_dir <= scan_count[7:2];
+      end
+    end else if (word_change[0] && !SECOND_GROUP) begin
+      fetch <= 1'b1;
+      fetch_dir <= fetch_dir + 6'd1;
+    end
+    if (fetch_ahead) begin
+      fetch <= 1'b1;
+      fetch_dir <= 6'((fetch_hyp + 9'd4) / 9'(MODULUS));
     end
   end
 
