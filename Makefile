@@ -133,5 +133,6 @@ FORCE:
 -include flow/backend.mk
 -include flow/views.mk
 -include scripts/netlist_sim.mk
+-include tb/rtl/steer_pins.mk
 -include ci.mk
 -include signoff.mk

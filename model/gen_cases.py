@@ -443,9 +443,22 @@ def case_saturation():
     return case
 
 
+# Directions whose STEER words the bench's steer_reset run interrupts with a core reset. Each carries one path
+# of the case's packet, so a word that the reset loses moves or drops that path's record.
+STEER_RESET_DIRECTIONS = (11, 30, 52)
+
+
+def case_steer_reset():
+    case = Case("steer_reset", "a table load that the bench interrupts with core resets at the STEER words of "
+                "directions 11, 30 and 52, then one packet with a path at each of them")
+    case.full_config(paths=3)
+    case.packet([Path(152, 11, 10, 20), Path(163.5, 30, 8, -110), Path(171, 52, 6, 70)], first_tap=150)
+    return case
+
+
 CASES = [case_basic, case_seg16_tail, case_tap_near0, case_paths8, case_paths1, case_thresh_stop,
          case_errors, case_offbroadside, case_halftap, case_gain_order, case_last_step, case_config_behind,
-         case_workload, case_reset_post, case_saturation, case_flat_tile]
+         case_workload, case_reset_post, case_saturation, case_flat_tile, case_steer_reset]
 
 
 # First step of the scan. With three lanes, d 0, 1 and 2 of direction 0 are the first hypotheses of lanes 0,
@@ -766,7 +779,24 @@ def case_subbin_ones():
     return case
 
 
-SUBBIN_CASES = [case_subbin_midway, case_subbin_window_ends, case_subbin_azimuth_ends, case_subbin_first_lane,
+def case_subbin_full_scale():
+    case = SubbinCase("subbin_full_scale", "final revision: a winner at m = 2^31 with zero neighbours on both "
+                      "axes, so that D = 2^32 on the delay and the azimuth axis")
+    words = [0] * pex.NUM_DIRS
+    words[7] = 0x8080808080808080
+    case.steering(words)
+    case.config(pex.REG_PATHS, 0)
+    case.config(pex.REG_THRESHOLD, 0)
+    case.config(pex.REG_TEMPLATE, 0x0000007F7F000000)
+    case.config(pex.REG_PHASE_SCALE, 0)
+    case.config(pex.REG_GAIN, 0)
+    taps = [pex.pack_tap([(2047 if t in (7, 8) else 0, 0)] * 4) for t in range(pex.NUM_TAPS)]
+    case.beats.extend(tap_beats(taps * 16))
+    case.beats.append(trailer(8))
+    return case
+
+
+SUBBIN_CASES = [case_subbin_full_scale, case_subbin_midway, case_subbin_window_ends, case_subbin_azimuth_ends, case_subbin_first_lane,
                 case_subbin_last_step, case_subbin_flat, case_subbin_ones]
 SUBBIN_LANES = 3
 
@@ -805,6 +835,10 @@ def check_subbin_plan(name, packets, trace):
 
 def check_subbin(case, trace):
     name = case.name
+    if name == "subbin_full_scale":
+        winners = refined_winners(trace)
+        assert len(winners) == 1 and winners[0]["m"] == 2 ** 31 and list(winners[0]["around"]) == [0] * 4, winners
+        return
     if name == "subbin_flat":
         winners = refined_winners(trace)
         assert len(winners) == len(FLAT_PULSE_PACKETS), winners
@@ -886,6 +920,8 @@ def check_intent(case, records, trace):
     assert case.clipped == 0, f"{name}: {case.clipped} clipped samples"
     if name == "subbin_ones":
         check_fifo_entries(records)
+    if name == "subbin_full_scale":
+        assert records[0] == 0x0207800080000000, f"{records[0]:016x}"
     if name.startswith("subbin_"):
         return check_subbin(case, trace)
     if name == "saturation":
@@ -893,6 +929,8 @@ def check_intent(case, records, trace):
     assert all(abs(t["y_i"]) < 32767 and abs(t["y_q"]) < 32767 for t in trace), f"{name}: y saturates"
     if name == "basic":
         assert [(r["delay"], r["dir"]) for r in packets[0][0]] == [(396, BROADSIDE), (418, 19)], packets[0]
+    if name == "steer_reset":
+        assert sorted(r["dir"] for r in packets[0][0]) == list(STEER_RESET_DIRECTIONS), packets[0]
     if name == "seg16_tail":
         assert packets[0][0][0]["delay"] == 2 * 472 + 63, packets[0]
     if name == "tap_near0":

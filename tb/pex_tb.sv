@@ -885,6 +885,60 @@ module pex_tb;
     wait_safe();
     test_mode = 1'b0;
     $display("[%0.1f us] test_mode low", $realtime / 1000.0);
+
+    // resets during a table load
+    test_steer_reset();
+  endtask
+
+  // Load the steering table and drop rst_core_n between two clk_core edges while the load runs, at three
+  // phases. The words taken before the last edge ahead of each reset must be in the table afterwards, and the
+  // one taken at that edge waits in the skid buffer and is sent again. A zero table written first makes a
+  // lost word drop or move its path's record.
+  task automatic test_steer_reset();
+    int index;
+    int start;
+    int steer;
+    longint taken_edge;
+    int directions [3] = '{11, 30, 52};
+    realtime phases [3] = '{0.3, 4.0, 7.6};
+    host_mode = READY_HIGH;
+    load_case("steer_reset", index);
+    start = case_beat_start[index];
+    for (int d = NUM_DIRS - 1; d >= 0; d--)
+      insert_beat(start, TAG_CONFIG, {REG_STEER_BASE + 8'(d), 88'h0});
+
+    foreach (directions[i]) begin
+      steer = -1;
+      for (int b = start + NUM_DIRS; b < case_beat_start[index + 1] && steer < 0; b++)
+        if (beat_mem[b][99:96] == TAG_CONFIG && beat_mem[b][95:88] == REG_STEER_BASE + 8'(directions[i]))
+          steer = b;
+      if (steer < 0) begin
+        fail($sformatf("case steer_reset has no STEER[%0d] write", directions[i]));
+        return;
+      end
+
+      // stop the stream after STEER[dir + 1] and check that the two words were taken on consecutive edges
+      beat_stop = steer + 2;
+      wait (beat_next >= steer + 1);
+      taken_edge = core_cycles;
+      wait (beat_next >= steer + 2);
+      if (core_cycles != taken_edge + 1)
+        fail($sformatf("STEER[%0d] and the next word were not taken on consecutive clk_core edges", directions[i]));
+
+      // reset at the given phase after the edge that took STEER[dir + 1]
+      #(phases[i]);
+      rst_core_n = 1'b0;
+      core_reset_fall_time = $realtime;
+      core_fall_host_edges = 0;
+      $display("[%0.1f us] rst_core_n low %0.1f ns after the edge that took STEER[%0d]", $realtime / 1000.0,
+               phases[i], directions[i] + 1);
+      core_cycles_wait(4);
+      release_core_reset();
+      core_cycles_wait(4);
+      beat_next = steer + 1;
+    end
+    run_until(beats_loaded, records_loaded);
+    stay_quiet(1000);
   endtask
 
   task automatic test_reset_host();
@@ -1056,6 +1110,7 @@ module pex_tb;
       "stalls": test_stalls();
       "config": test_config();
       "reset_core": test_reset_core();
+      "steer_reset": test_steer_reset();
       "reset_host": test_reset_host();
       "pulse": test_pulse();
       "errors": begin
@@ -1076,7 +1131,7 @@ module pex_tb;
       "subbin": begin
         measure_paths = 1'b1;
         run_cases('{"subbin_midway", "subbin_window_ends", "subbin_azimuth_ends", "subbin_last_step", "subbin_flat",
-                    "subbin_ones"});
+                    "subbin_ones", "subbin_full_scale"});
       end
       "subbin_stalls": begin
         host_mode = READY_RANDOM;

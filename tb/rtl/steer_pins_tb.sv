@@ -1,0 +1,36 @@
+// Steering SRAM input timing
+
+`timescale 1ns / 1ps
+
+module steer_pins_tb;
+
+  pex_tb bench ();
+
+  int edge_changes = 0;
+  int other_changes = 0;
+
+  // Every input of the steering SRAM must move only at a rising clk_core edge. The table keeps its
+  // contents through a core reset, and an input that the reset moves between edges can break the
+  // macro's hold window during a write.
+  always @(bench.dut.u_steering.u_ram.en or bench.dut.u_steering.u_ram.wr_en or
+           bench.dut.u_steering.u_ram.addr or bench.dut.u_steering.u_ram.wr_data)
+    if (bench.checks_armed) begin
+      if ($realtime == bench.core_edge_time) begin
+        edge_changes++;
+      end else begin
+        other_changes++;
+        $display("STEER PINS FAIL at %0.3f ns: steering SRAM inputs changed %0.3f ns after a clk_core edge (en %b, wr_en %b, addr %0d)",
+                 $realtime, $realtime - bench.core_edge_time, bench.dut.u_steering.u_ram.en,
+                 bench.dut.u_steering.u_ram.wr_en, bench.dut.u_steering.u_ram.addr);
+      end
+    end
+
+  final begin
+    $display("steer pins: %0d input changes at clk_core edges, %0d between edges", edge_changes, other_changes);
+    if (other_changes == 0 && edge_changes > 0)
+      $display("steer pins: PASS");
+    else
+      $display("steer pins: FAIL");
+  end
+
+endmodule
