@@ -226,8 +226,9 @@ release the resets.
        edge after the pin rises. A record of a path that ends in that time is
        lost.
    * - Core reset released
-     - ``cir_ready`` rises in the first cycle after the release, and a beat
-       offered then is taken.
+     - ``cir_ready`` rises at the third ``clk_core`` edge after
+       ``rst_core_n`` rises, and a beat offered in the cycle after that edge
+       is taken.
    * - Host reset released
      - ``rec_valid`` can rise from the first cycle after the host side is
        released.

@@ -262,9 +262,10 @@ table that wraps round the full circle still reports AZ_END at azimuths 0 and
 15, because the fit takes no neighbour across those ends. A write to TEMPLATE, PHASE_SCALE or GAIN recomputes the
 derived templates from the current values of all three (see below), so their
 order does not matter. The recomputation takes about 28 cycles of
-``clk_core``, and a search does not start before it ends. It delays a search
-only when the write waited behind a running search and its packet's TRAILER
-follows right after it.
+``clk_core``, and a search does not start before it ends. It therefore delays
+every search that could otherwise start less than about 28 cycles after the
+write, for example when the TRAILER follows the write at once, or when the
+write waited behind a running search.
 
 Processing
 ----------
@@ -400,9 +401,12 @@ Records
 -------
 
 Records leave through a four-entry asynchronous FIFO into the ``clk_host``
-domain. Every packet, searched or discarded, gives its path records (0 to 8)
-followed by exactly one end record, so you find the last record of a packet
-by its end record.
+domain. The register that drives ``rec_data`` holds a fifth record outside
+the four entries, so up to five records can wait for a stalled host. For
+example, with PATHS = 3 and ``rec_ready`` held at 0 from the start, four path
+records and the end record wait. Every packet, searched or discarded, gives
+its path records (0 to 8) followed by exactly one end record, so you find the
+last record of a packet by its end record.
 
 .. list-table:: Path record
    :header-rows: 1
@@ -553,9 +557,10 @@ domain, two edges of that domain's clock after the pin rises.
    * - ``rst_core_n`` low
      - ``cir_ready`` is 0. Configuration registers, bank ownership, the packet
        being filled, the running search and the FIFO's core side are
-       cleared. The FIFO's core side is released at the sixth ``clk_core``
-       edge after the pin rises. The CIR banks and the steering table keep
-       their contents.
+       cleared. Beats waiting in the skid buffer are dropped, STEER writes
+       among them. The FIFO's core side is released at the eighth
+       ``clk_core`` edge after the pin rises. The CIR banks and the steering
+       table keep their contents.
      - The FIFO's host side is emptied at the second ``clk_host`` edge after
        the pin falls; a record offered before that edge can still be taken.
        ``rec_valid`` then stays 0 until the fourth ``clk_host`` edge after
@@ -570,8 +575,9 @@ domain, two edges of that domain's clock after the pin rises.
        kept.
      - ``rec_valid`` is 0 at once.
    * - Either reset rises
-     - ``cir_ready`` rises in the first cycle after the core reset is
-       released; a beat offered then is taken.
+     - ``cir_ready`` rises at the third ``clk_core`` edge after
+       ``rst_core_n`` rises, and a beat offered in the cycle after that edge
+       is taken.
      - ``rec_valid`` can rise from the first cycle after the host side is
        released.
 

@@ -115,7 +115,11 @@ Unit interfaces
 All units use ``import pex_pkg::*;`` and run on ``clk_core`` unless noted. A
 signal presented in cycle c is sampled at the rising edge that ends cycle c.
 Core-domain control registers reset asynchronously on the synchronized core reset
-``rst_n``, and datapath registers need no reset. The engine is the correlator,
+``rst_n``, and datapath registers need no reset. The registers that drive the
+steering SRAM (``steer_we_q`` and ``steer_addr_q`` in the ingress, ``fetch`` and
+``fetch_dir`` in search control) have no reset, so that a core reset never
+moves the SRAM's inputs between clock edges while the table keeps its
+contents. Their enables clear at the first edge in reset. The engine is the correlator,
 steering, lanes, winner, subtract unit and search control together.
 
 The ingress sends at most one fill request per cycle to all four banks:
@@ -612,7 +616,8 @@ domain is in reset, so the other pin reaches them only at a clock edge:
    * - Core
      - ``rst_core_n`` through ``u_core_reset``
      - ``clk_core``
-     - Every core-domain control register (``rst_n``)
+     - Every core-domain control register (``rst_n``) except those that drive
+       the steering SRAM
    * - Host
      - ``rst_host_n`` through ``u_host_reset``
      - ``clk_host``

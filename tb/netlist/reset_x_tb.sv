@@ -13,7 +13,7 @@ module reset_x_tb;
   localparam realtime RELEASE_TIME = ASSERT_TIME + 8 * HOST_PERIOD;
 
   // The specification clears every output side within two edges of its clock after the pin falls and
-  // releases the last one (the FIFO core side) at the sixth clk_core edge after the pin rises. Checks begin
+  // releases the last one (the FIFO core side) at the eighth clk_core edge after the pin rises. Checks begin
   // after a few more edges of each clock.
   localparam realtime RESET_SETTLE = 3 * HOST_PERIOD;
   localparam realtime RELEASE_SETTLE = 4 * HOST_PERIOD;
