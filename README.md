@@ -206,10 +206,13 @@ The test command is:
 
     make ci
 
-It runs the model's self-test, `signoff run signoff/pex_base.toml --only lock,design,bench,coverage,mutants`, the
-flow through global placement (not timing-driven there: `PLACE_TIMING_DRIVEN=0`), `signoff run --early` on the
-placed database, and the floorplan check with its self-test on the legalized placement. The function checks run beside the flow, and the early run beside the
-floorplan check, with about 15 threads at once. `.ci/run` installs the packages it needs and calls it.
+It runs the model's self-test and, for both revisions, `signoff run signoff/LEVEL.toml --only
+lock,design,bench,coverage,mutants` and the steering SRAM input check on the RTL (`make check-steer-pins`, with its
+self-test on the base). For the base it runs the flow through global placement (not timing-driven there:
+`PLACE_TIMING_DRIVEN=0`), `signoff run --early` on the placed database, and the floorplan check with its self-test on
+the legalized placement. CI does not place the final revision: its early run reads the final's synthesized netlist,
+so no taps are judged for it. The function checks run beside the flow, with about 15 threads at once. `.ci/run`
+installs the packages it needs and calls it.
 
 `make signoff` rebuilds both revisions from the checkout to GDS, the ECO stage included (about three hours from
 synthesis to detailed routing for the base with `FLOW_THREADS=7` in run rel-base-6; the ECO stage's default is
@@ -224,14 +227,14 @@ Other targets: `make model-check`, `make cases` (regenerates `tests/cases/`), `m
 `make floorplan`, `make place`, `make cts`, `make route-global`, `make route`, `make eco`, `make gds`, `make figure`,
 `make unit-figure`, `make views` (hand-off views into `build/views/RUN/`, see the integration notes),
 `make views-update`, `make power-sources`, and the own checks `make check-floorplan`, `make check-clocks`,
-`make check-scan-shift` and `make check-reset-x`, each with a `-selftest` target. `make route` stops when global
+`make check-scan-shift`, `make check-reset-x` and `make check-steer-pins`, each with a `-selftest` target. `make route` stops when global
 routing misses the -0.3 ns setup gate unless given `ROUTE_DESPITE_GLOBAL=1`. Each stage keeps its database in
 `build/flow/RUN/` and reruns only when the content of its inputs changes.
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `pimento_pex`; `PEX_SUBBIN` selects the final revision |
-| `tb/` | Top-level testbench `pex_tb`, netlist benches for scan shift and reset |
+| `tb/` | Top-level testbench `pex_tb`, netlist benches for scan shift and reset, and an RTL bench of the steering SRAM's inputs |
 | `model/` | Reference model, case generator and self-test |
 | `tests/cases/` | Generated packets and expected records of both revisions |
 | `constraints/` | SDC for the modes `func` and `shift`, and the SDC that the views are written from |
