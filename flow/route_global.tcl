@@ -70,8 +70,19 @@ if {$overflow == 0} {
   puts "antenna repair left for a route without overflow ($overflow)"
 }
 
+# Route again where the antenna repair lost the global routes. After a repair round that inserted no jumper,
+# estimate_parasitics found no route (EST-0005) on run base-steer's first try, though check_antennas had
+# just passed; a new route takes the diodes where they stand, and detailed routing repairs what it breaks.
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "estimate_parasitics after antenna repair: $message; routing again"
+  global_route -congestion_iterations $grt_congestion_iterations -congestion_report_file $congestion \
+    -critical_nets_percentage $grt_critical_nets -allow_congestion -verbose
+  set overflow [congestion_overflow $congestion]
+  check_antennas -report_file $out/reports/8_antennas_rerouted.rpt
+  estimate_parasitics -global_routing
+}
+
 # Report
-estimate_parasitics -global_routing
 report_wire_length -net * -global_route -summary > $out/reports/8_wire_length.txt
 report_design_area
 report_timing_stage 8_route_global
