@@ -170,6 +170,8 @@ puts "eco: the stage keeps $best, worst slack $best_slack ns, $best_misses elect
 # The stage's database and parasitics are those of its best clean round, or the routing stage's
 file copy -force $out/$last.odb $out/9_eco.odb.tmp
 file rename -force $out/9_eco.odb.tmp $out/9_eco.odb
+# Date the copy now: file copy keeps the source's date, and a copy of 9_route would look older than 9_route to make
+file mtime $out/9_eco.odb [clock seconds]
 foreach corner $corners {
   file copy -force $out/${last_spef}_$corner.spef $out/9_eco_$corner.spef
 }
