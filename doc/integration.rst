@@ -165,12 +165,12 @@ Clocks and resets
      - 124.8 MHz (8.0128 ns)
      - 25 MHz (40 ns)
      - 250 ps
-     - base 2.20 to 3.02 ns, 1.00 to 1.36 ns; final 2.36 to 3.41 ns, 1.04 to 1.59 ns
+     - base 2.24 to 3.16 ns, 1.03 to 1.51 ns; final 2.10 to 2.82 ns, 0.94 to 1.27 ns
    * - ``clk_host``
      - 50 MHz (20 ns)
      - 25 MHz (40 ns)
      - 500 ps
-     - base 0.76 to 1.17 ns, 0.36 to 0.54 ns; final 1.13 to 1.83 ns, 0.52 to 0.89 ns
+     - base 1.17 to 2.81 ns, 0.51 to 1.14 ns; final 1.07 to 1.70 ns, 0.48 to 0.81 ns
 
 Hold uncertainty is 50 ps on both clocks. The two clocks are asynchronous to
 each other, and they meet inside the block only at the record FIFO and the
@@ -178,13 +178,13 @@ reset requests. ``clk_core`` is the 499.2 MHz chip rate divided by four. The ing
 budgets below count against the block's own ``clk_core``, so the channel
 estimator must be clocked by the same divided clock or a known phase of it.
 The insertion delays are the clock-tree arcs of each revision's Liberty views
-(functional mode, first table entry) from runs rel-base-7 (views commit
-105c35d) and fin-eco40 (views committed with this text), printed by
-``scripts/view_arcs.py``. The final revision's
-are longer and wider, ``clk_host``'s most: its tree was built on its own
-placement, and the two revisions' trees are not matched to each other, so a
-chip that takes either revision must balance its clock tree to the views of
-the revision that it takes.
+(functional mode, first table entry) from runs base-steer and final-steer
+(views committed with this text), printed by ``scripts/view_arcs.py``. Each
+revision's tree was built on its own placement, and the two revisions' trees
+are not matched to each other, so a chip that takes either revision must
+balance its clock tree to the views of the revision that it takes. The base's
+``clk_host`` spread (1.17 to 2.81 ns at the slow corner) is much wider than the
+final's, and its cause was not looked for.
 
 The port budgets in the constraints count from the mean clock arrival at the
 block's registers, not from the clock pin. The Liberty views contain the
@@ -193,16 +193,16 @@ latency of its own for the block. Balance the chip's clock tree so that the
 estimator's and the host's registers see their clock at about the block's
 mean insertion delay after the block's clock pin.
 
-Inside the block, 34 registers of ``clk_core`` in the base revision (the
-correlator's ``low_i[3][19]``, ``acc_i[3][27]`` and ``acc_i[1][27]``, 9 bits
-of lane 2's ``z_i``, 20 of the winner's best-path registers and two of the
-subtraction's) take their clock through a buffer or delay cell of their own,
-arriving at 2.73 to 3.22 ns at the slow corner against a mean of 2.67 ns:
-useful skew that the ECO stage added where their setup missed and the paths
-that they launch had the slack (run rel-base-7; the own clock check lists
-each, and runs/rel-base-5.rst explains the step). The final revision has 39
-such registers (run fin-eco40). None of them is a port register, so the port
-budgets and the views' port arcs do not depend on it.
+Inside the block, 22 registers of ``clk_core`` in the base revision (13 of
+the winner's best-path registers, seven of the correlator's ``low_i`` and
+``acc_i`` bits and two of the subtraction's ``product_i``) take
+their clock through a buffer or delay cell of their own, arriving at 2.82 to
+3.05 ns at the slow corner: useful skew that the ECO stage added where their
+setup missed and the paths that they launch had the slack (run base-steer;
+the own clock check lists each, and runs/rel-base-5.rst explains the step).
+The final revision has none, because its ECO stage kept the routed database
+(run final-steer). None of them is a port register, so the port budgets and
+the views' port arcs do not depend on it.
 
 Both resets are active low. Each is asserted asynchronously and released in
 its own domain two edges of that domain's clock after the pin rises. The
@@ -434,7 +434,7 @@ and input slews apply instead. The models contain the port arcs, the clock
 insertion delays and setup and hold at the inputs. Paths that start and end
 inside the block are not in them.
 
-.. list-table:: Selected arcs of the functional views (ns), base / final, from runs rel-base-7 and fin-eco40
+.. list-table:: Selected arcs of the functional views (ns), base / final, from runs base-steer and final-steer
    :header-rows: 1
 
    * - Arc
@@ -442,34 +442,29 @@ inside the block are not in them.
      - Typical
      - Fast
    * - ``cir_data`` setup to ``clk_core``, worst bit
-     - -0.15 / -0.84
-     - -0.18 / -0.57
-     - -0.18 / -0.41
+     - -0.20 / -1.10
+     - -0.25 / -0.77
+     - -0.25 / -0.56
    * - ``cir_data`` hold from ``clk_core``, worst bit
-     - 2.03 / 2.05
-     - 1.33 / 1.28
-     - 0.93 / 0.86
+     - 1.83 / 2.16
+     - 1.21 / 1.40
+     - 0.87 / 0.97
    * - ``clk_core`` to ``cir_ready``, 10 fF
-     - 3.55 / 3.39
-     - 2.28 / 2.10
-     - 1.56 / 1.38
+     - 3.63 / 3.67
+     - 2.33 / 2.33
+     - 1.60 / 1.58
    * - ``rec_ready`` setup to ``clk_host``
-     - 3.46 / 5.00
-     - 2.04 / 2.95
-     - 1.21 / 1.76
+     - 3.76 / 3.91
+     - 2.19 / 2.28
+     - 1.29 / 1.33
    * - ``clk_host`` to ``rec_data``, 20 fF, slowest bit
-     - 1.86 / 2.85
-     - 1.16 / 1.87
-     - 0.78 / 1.29
+     - 4.12 / 2.76
+     - 2.50 / 1.79
+     - 1.61 / 1.22
 
 ``scripts/view_arcs.py`` prints these from the three functional views. It
 takes the largest of any bit and either edge, and for the output arcs it
-interpolates in the load table. The table that stood here before was made
-from earlier views by another method and could not be reproduced. The same
-script gives -0.56 ns of ``cir_data`` setup at the slow corner for run r6a's
-views (commit 90ee29e). The change to -0.18 ns comes from the ECO stage's move
-of one clock buffer (see runs/eco-f.rst), which clocks ingress registers
-behind four leaf buffers about 0.3 ns earlier.
+interpolates in the load table.
 
 The large hold figures at ``cir_data`` come from the block's clock insertion
 delay, which the chip tree must match as described under clocks.
@@ -477,13 +472,15 @@ delay, which the chip tree must match as described under clocks.
 What was run on the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The committed views of the base (commit 105c35d) were built by run
-rel-base-7, and those of the final by run fin-eco40, each from its database
-after the ECO stage, fill and GDS. In each run's whole sign-off run, the
+The committed views of the base were built by run base-steer, and those of
+the final by run final-steer, each from its database after the ECO stage,
+fill and GDS. In each run's whole sign-off run, the
 sign-off tool's ``rebuilt`` check compared them with a fresh build and passed
 (7 of 7 files equal), and the ``ir``, ``drc`` and ``lvs`` checks passed on the
-same layout. Both revisions' views carry met timing at sign-off (setup
-+0.0467 ns for the base, +0.0287 ns for the final). The drop figures above are from
+same layout. Neither revision's views carry met timing. The base misses setup
+by 0.377 ns on one internal path, and its ``clk_host`` port registers spread
+over 1.524 ns. The final misses setup by 0.559 ns, and hold by 0.061 ns on
+paths from ``cir_data`` within the block's own input budget. The drop figures above are from
 run r6a and were not read again for these databases. The SDC files were
 written by OpenSTA from the mode constraints and were not read back by
 another tool.

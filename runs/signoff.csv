@@ -2,34 +2,34 @@ name,figure,value
 pex_base,bench_cycles,177926
 pex_base,bench_cycles_per_path,5527
 pex_base,bench_lanes,3
-pex_base,cell_area_um2,1.16066e+06
+pex_base,cell_area_um2,1.16431e+06
 pex_base,core_area_um2,3.49961e+06
 pex_base,die_area_um2,3.66089e+06
 pex_base,excepted_endpoints,404
 pex_base,exceptions,12
-pex_base,hold_slack_ns,0.020277
+pex_base,hold_slack_ns,0.036086
 pex_base,max_delays_ns,8
 pex_base,path_turnaround_cycles,65.6667
 pex_base,period_ns,8.0128
-pex_base,power_mw,91.4436
-pex_base,setup_slack_ns,0.046739
-pex_base,synth_cells,54895
-pex_base,timed_endpoints,32288
-pex_base,wire_length_um,4.07025e+06
+pex_base,power_mw,91.6336
+pex_base,setup_slack_ns,-0.376602
+pex_base,synth_cells,54800
+pex_base,timed_endpoints,32266
+pex_base,wire_length_um,4.07038e+06
 pex_final,bench_cycles,178024
 pex_final,bench_cycles_per_path,5542
 pex_final,bench_lanes,3
-pex_final,cell_area_um2,1.25479e+06
+pex_final,cell_area_um2,1.25229e+06
 pex_final,core_area_um2,3.49961e+06
 pex_final,die_area_um2,3.66089e+06
 pex_final,excepted_endpoints,404
 pex_final,exceptions,12
-pex_final,hold_slack_ns,0.04464
+pex_final,hold_slack_ns,-0.060727
 pex_final,max_delays_ns,8
 pex_final,path_turnaround_cycles,80.6667
 pex_final,period_ns,8.0128
-pex_final,power_mw,95.9675
-pex_final,setup_slack_ns,0.028654
-pex_final,synth_cells,59593
-pex_final,timed_endpoints,35292
-pex_final,wire_length_um,4.30534e+06
+pex_final,power_mw,97.0067
+pex_final,setup_slack_ns,-0.559178
+pex_final,synth_cells,59464
+pex_final,timed_endpoints,35270
+pex_final,wire_length_um,4.34038e+06

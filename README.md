@@ -14,9 +14,8 @@ and pin list.
 
 ![Routed layout](doc/figures/routed.png)
 
-The routed picture shows the base revision from run rel-base-7 (ECO stage at commit 9aff9a6, drawn from its GDS by
-`flow/routed_image.py`); run clean-base's database is byte-identical to it: eight
-512x32 CIR SRAMs (blue) in two columns of four rows facing each other across channels C1 and C2, the 64x64 steering
+The routed picture shows the base revision from run base-steer (RTL of commit d701cb6, flow of commit ce94e9b,
+drawn from its GDS by `flow/routed_image.py`): eight 512x32 CIR SRAMs (blue) in two columns of four rows facing each other across channels C1 and C2, the 64x64 steering
 SRAM in band M, the east region with the lanes, winner and record FIFO, the vertical TopMetal1 supply straps, and the
 empty keep-out at the south-east corner.
 
@@ -28,33 +27,29 @@ ingress brown, bank write registers cyan, bank read registers pink, steering oli
 correlator fills the column gap, band M and the channels between the banks that it reads, and the subtraction is
 split between the banks and the lanes whose results it takes. No unit is guided by a region yet.
 
-## Release 1.0
+## State of the revisions
 
-Release 1.0 is this commit's state. Neither revision has SIGNOFF PASS, so `signoff run --release` was not run. The
-base's only open item is the goals check's die-area range, which misstates the frozen outline (pending).
+Neither revision is signed off, and no release is made from this commit. Both revisions were laid out again from
+synthesis on the RTL of commit d701cb6, which takes the asynchronous core reset off the registers that drive the
+steering SRAM, so that a core reset during a table load can no longer move the SRAM's inputs between clock edges.
+Both new layouts miss timing. The ECO stage, which had met setup on both revisions before that change (runs
+clean-base and fin-eco40, on RTL that is no longer in the tree), did not converge on the new placements.
 
-- Base revision: run clean-base (runs/clean-base.rst) made it by `make RUN=pex_base signoff-level`, the target that
-  `make signoff` runs for each level, in one make invocation from a clean clone of commit af574c3 with no build
-  folder. The flow files of af574c3 are this commit's. SIGNOFF OPEN with 28 checks passed, recorded with `--record`
-  (runs/signoff.csv); only goals is open. Setup +0.0467 ns and hold +0.0203 ns, in both modes at every corner; the
-  worst clock pin sees 127.8 ps at the typical corner (limit 150), and port-register skew is 0.355 ns (limit 0.5).
-  DRC, LVS, IR (0.082%), antennas, equivalence, gate-level simulation, the rtl check and mutants (86.7%) pass.
-  - The run took 4 h 10 min from synthesis to GDS at 11 threads (ECO stage 1 h 42 min), then about 1 h 30 min for
-    views, the sign-off command and the own scripts. Every database, netlist and view that it made is byte-identical
-    to run rel-base-7's (made by two invocations at two commits), so the committed views (commit 105c35d) stand.
-  - Own scripts: see the table below. The clock check fails its register-skew target (0.636 ns against 0.30 ns)
-    after four attempts, listed under Open.
-- Final revision: run fin-eco40 (runs/fin-eco40.rst) took run fin-csa's routing of the carry-select RTL (commit
-  64b6e39) through this commit's ECO stage, whose legalization guard is 40 um for the final, then fill, GDS, views
-  and whole sign-off runs, in a clone, by two make invocations at two commits. Setup +0.0287 ns and hold +0.0446 ns
-  at sign-off, both met. Its first whole run read SIGNOFF FAIL only because the pending list still held the slack
-  row, under which nothing failed. A second whole run on the same database and views with the row removed, recorded
-  with `--record`, read SIGNOFF OPEN with 28 checks passed. Open: one clock pin at 218.21 ps (typical corner) and
-  goals (die area), each on a pending row.
-  Pins and outline are proved equal to the base's (`frozen`); DRC, LVS, IR (0.066%), antennas, equivalence,
-  gate-level simulation, the rtl check and mutants (90.0%) pass.
-- Not done: one `make signoff` for both levels in one invocation. It runs the levels one after the other, at about
-  5.5 to 6 hours each.
+- Base revision, run base-steer (runs/base-steer.rst): five ECO rounds left one functional path at -0.377 ns
+  (`u_correlator.low_i[3][5]` to `acc_i[3][27]`), and the stage kept round 5. The whole sign-off run (recorded) read
+  SIGNOFF FAIL: the setup miss (on its pending row), clk_host's port registers spread over 1.524 ns behind the ECO
+  stage's buffers for far clock pins, 6 register clock pins over 150 ps at the typical corner, and the clock pins of
+  one CIR SRAM 18 ps over their slew limit. Hold (+0.036 ns), antennas, DRC, LVS, IR, equivalence, gate-level
+  simulation, the rtl check, mutants and goals pass.
+- Final revision, run final-steer (runs/final-steer.rst): the stage's three rounds each read worse setup than the
+  routed database (-0.664, -0.628, -0.725 ns against -0.559 ns) and round 4 crashed in OpenROAD, so the stage kept
+  the routed database without any ECO change. The whole sign-off run (recorded) read SIGNOFF FAIL: setup -0.559 ns
+  on 56 endpoints, hold -0.0607 ns at the fast corner on port paths from `cir_data`, 5 SRAM input pins over their
+  slew limit (the steering SRAM's `A_ADDR[5]` at 1.236 ns), one antenna net, and 48 clock pins over 150 ps at the
+  typical corner. `frozen` failed only because the clone had no base DEF, and passed on its own once given run
+  base-steer's. DRC, LVS, IR, equivalence, gate-level simulation, the rtl check, mutants and goals pass.
+- Each miss stands in `signoff/pending` with its figure. The steps of `make signoff-level` were run by hand in each
+  clone (flow, views, sign-off command, own scripts), not as one `make signoff`.
 
 ## Targets and results
 
@@ -62,136 +57,104 @@ Figures are from the slow corner (1.08 V, 125 C) with 5% OCV unless a row says o
 
 | Target | Requirement | Base revision (pex_base) | Final revision (pex_final) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN with 28 checks passed; only the goals check is open, on the die-area range that misstates the outline (pending) (run clean-base, one `make signoff-level` from a clean clone of commit af574c3, recorded; views commit 105c35d); the same verdict as runs rel-base-7 and eco-f | not signed off: SIGNOFF OPEN with 28 checks passed; clocks (1 pin at 218.21 ps) and goals open, each on a pending row (run fin-eco40's second whole run, recorded); its first run read SIGNOFF FAIL only on the pending slack row, under which nothing failed |
-| Setup, clk_core | >= 0 | +0.0467 ns, met (clean-base, af574c3; 34 registers given useful skew by its ECO rounds); the same in rel-base-7 | +0.0287 ns, met at sign-off (fin-eco40, the ECO stage's legalization guard at 40 um for the final); -0.068 ns on 5 endpoints in fin-csa-2; -0.810 ns after fin-rg's ECO stage on the RTL before the carry-select adders |
-| Hold, both corners, both modes | >= 0 | met, +0.0203 ns (clean-base) | met, +0.0446 ns (fin-eco40) |
-| Clock-pin slew, typical corner | 150 ps | 127.8 ps, met; clk_core port-register skew 0.355 ns, met (limit 0.5) (clean-base); 119.5 ps and 0.265 ns in eco-f | 218.21 ps on 1 of 8,049 pins, port-register skew 0.450 ns (fin-eco40); 230.65 ps on the same pin in fin-csa-2 |
-| Static IR drop | 3% per rail | pass, 0.082%, fed at the crossings of an assumed chip TopMetal2 grid (clean-base) | pass, 0.066%, same feed (fin-eco40) |
-| DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (clean-base) | the same (fin-eco40) |
-| Antennas | none | none (clean-base) | none (fin-eco40) |
-| Path turnaround (cycles per path - 16384 / lanes) | at most 100 base, 116 final | 65.7 (5,527 cycles, 3 lanes; bench, clean-base) | 80.7 (5,542 cycles, 3 lanes; bench, fin-eco40) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL with 26 checks passed: clocks and electrical fail, slack open (setup, pending) (run base-steer, recorded) | SIGNOFF FAIL with 25 checks passed: frozen (no base DEF in the clone; passes alone), antenna, slack and electrical fail, clocks open (run final-steer, recorded) |
+| Setup, clk_core | >= 0 | -0.377 ns on 1 endpoint, `u_correlator.low_i[3][5]` to `acc_i[3][27]` (base-steer; 22 registers given useful skew by its ECO rounds) | -0.559 ns on 56 endpoints (final-steer, ECO stage kept the routed database) |
+| Hold, both corners, both modes | >= 0 | met, +0.036 ns (base-steer) | -0.0607 ns at the fast corner, on port paths from `cir_data` (final-steer) |
+| Clock-pin slew, typical corner | 150 ps | 488.31 ps on 6 of 7,306 pins; clk_host port-register skew 1.524 ns (limit 0.6), clk_core 0.245 ns (base-steer) | 561.79 ps on 48 of 8,050 pins; port-register skew 0.282 ns clk_core, 0.392 ns clk_host (final-steer) |
+| Static IR drop | 3% per rail | pass, 0.088%, fed at the crossings of an assumed chip TopMetal2 grid (base-steer) | pass, 0.066%, same feed (final-steer) |
+| DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (base-steer) | DRC clean (density not checked by the command), LVS clean (final-steer) |
+| Antennas | none | none (base-steer) | 1 net, ratio 374.81 (final-steer) |
+| Path turnaround (cycles per path - 16384 / lanes) | at most 100 base, 116 final | 65.7 (5,527 cycles, 3 lanes; bench) | 80.7 (5,542 cycles, 3 lanes; bench) |
 | Beamscan lanes | 3 to 6 | 3 | 3 |
-| Cells (synthesis, without ABC buffers) | about 30,500 base, 33,000 final | 52,515 | 56,995 (+8.5%; commit 64b6e39) |
-| Starting utilization | 48% base, about 52% final | 48.79% (`make check-floorplan`, clean-base); 58.89% placed with repair buffers on the final database (at most 62%) | 53.22% (`make check-floorplan`, fin-eco40); 63.66% placed with repair buffers on the final database, over the check's 62%, which fails (fin-csa-2: 63.67%) |
-| Outline | 3:2, fixed at RTL freeze | 2,343.36 x 1,562.24 um | the same; pins and outline proved equal to the base's by `[frozen]` (fin-eco40) |
-| Scan shift, all eight chains | passes | passes, all eight chains (`make check-scan-shift`, clean-base) | passes, all eight chains (fin-eco40) |
-| No unknown control output after reset | passes | passes (`make check-reset-x`, clean-base) | passes (fin-eco40) |
-| Clock skew over the registers (own check) | 0.30 ns aimed at | 0.636 ns at the slow corner over the 7,186 registers without useful skew, which fails the check; every SRAM clock pin 0 to 0.30 ns ahead of its capture registers (`make check-clocks`, clean-base); 0.684 ns in eco-f; trial cts-balance reached 0.348 ns at global routing on the placement estimate and 1.020 ns after detailed routing, trial clock-layers 1.118 ns | 1.056 ns over 7,925 registers, and the steering SRAM's A_CLK 0.044 ns late (fin-eco40); 1.055 ns in fin-csa-2 |
+| Cells (synthesis, without ABC buffers) | about 30,500 base, 33,000 final | 52,412 | 56,886 (+8.5%) |
+| Starting utilization | 48% base, about 52% final | 48.75% (`make check-floorplan`, base-steer); 59.03% placed with repair buffers on the final database (at most 62%) | 53.26% (final-steer); 63.55% placed with repair buffers on the final database, over the check's 62%, which fails |
+| Outline | 3:2, fixed at RTL freeze | 2,343.36 x 1,562.24 um; die area within the locked range (goals) | the same; pins and outline proved equal to run base-steer's by `frozen` run alone |
+| Scan shift, all eight chains | passes | passes (`make check-scan-shift`, base-steer) | passes (final-steer) |
+| No unknown control output after reset | passes | passes (`make check-reset-x`, base-steer) | passes (final-steer) |
+| Steering SRAM inputs change only at clk_core edges | passes | passes on the RTL (`make check-steer-pins`) | passes on the RTL |
+| Clock skew over the registers (own check) | 0.30 ns aimed at | 0.941 ns over 7,199 registers, and 4 SRAM clock pins outside 0 to 0.30 ns ahead of their capture registers, which fails the check (`make check-clocks`, base-steer); 0.636 ns in clean-base on the RTL before d701cb6 | 0.717 ns over 7,965 registers, and `u_bank[0].u_ram[0]` B_CLK 0.101 ns late (final-steer) |
 
-Runs are recorded in `runs/` (clean-base.rst, fin-eco40.rst, clock-layers.rst, rel-base-7.rst, fin-csa-2.rst, cts-balance.rst, fin-disp.rst, fin-csa.rst, rel-base-6.rst, eco-f.rst, fin-rg.rst, rel-base-5.rst, useful-skew.rst, fin-band.rst, rel-base-3.rst, eco-apart.rst, rel-base-2.rst, route-r6a.rst, eco-trials.rst, eco-rounds.rst, rel-base.rst, rel-final.rst,
+Runs are recorded in `runs/` (base-steer.rst, final-steer.rst, clean-base.rst, fin-eco40.rst, clock-layers.rst, rel-base-7.rst, fin-csa-2.rst, cts-balance.rst, fin-disp.rst, fin-csa.rst, rel-base-6.rst, eco-f.rst, fin-rg.rst, rel-base-5.rst, useful-skew.rst, fin-band.rst, rel-base-3.rst, eco-apart.rst, rel-base-2.rst, route-r6a.rst, eco-trials.rst, eco-rounds.rst, rel-base.rst, rel-final.rst,
 fin-first.rst, fin-second.rst, closure-trials.rst and the table runs.csv).
 
 ## Status
 
-The RTL of the base revision is frozen at commit e4913c1 (see the design specification, section RTL freeze). The
-final revision's logic lies under `PEX_SUBBIN`, and without the define the base's netlist is unchanged (the same
-cells, byte for byte, after synthesis). The outline was sized from the base RTL and stays for the final revision.
+The RTL of the base revision was frozen at commit e4913c1 (see the design specification, section RTL freeze).
+Commit d701cb6 changed the RTL of both revisions after the freeze: the registers that drive the steering SRAM have
+no reset, so that the table keeps every word through a core reset (interface specification, Resets), and the sub-bin
+fit's assertion compares N and D in their full width. The final revision's logic lies under `PEX_SUBBIN`. The outline
+was sized from the base RTL and stays for the final revision.
 
 Closed:
 
 - The interface specification, the design specification and the design review table (`doc/`), with the final
   revision's sub-bin refinement, the review of its specification (DR-31 to DR-38) and the fixes of those rows.
-- The bit-accurate reference model with its self-test (21 tests), 18 generated base cases, seven final-revision cases
+- The bit-accurate reference model with its self-test (21 tests), 19 generated base cases, eight final-revision cases
   and the final-revision records of every base case (`model/`, `tests/cases/`).
 - The RTL of both revisions (`rtl/`) and the self-checking testbench, with ten runs for the base and twelve for the
-  final, which pass under the sign-off tool. Coverage and mutants pass for the base (mutant 109, the lane clock enable,
-  is now killed by case first_step) and for the final (mutant 10, bit 8 of a FIFO entry, by case subbin_ones).
+  final, which pass under the sign-off tool. Run reset_core ends with a table load that three core resets interrupt
+  between clock edges (case steer_reset), and run subbin includes a winner with D = 2^32 on both axes (case
+  subbin_full_scale); both failed on the RTL before d701cb6. Coverage and mutants pass for both revisions.
+- The steering SRAM's inputs change only at rising `clk_core` edges through a table load with resets
+  (`make check-steer-pins` on both revisions' RTL, with a self-test that puts the reset back).
 - The flow from synthesis to GDS with an ECO stage on the routed database (`flow/`). Its extraction and Liberty are
-  those of sign-off, so its slack equals sign-off's (+0.0232 ns from the flow and +0.0233 ns from sign-off on run
-  rel-base-5).
-- Clocks and electrical of the base revision at sign-off (trial eco-f). Each ECO round now moves a clock buffer
-  that stands across an SRAM from all of its loads to them, where its parent net already reaches their side
-  (`clkbuf_7_4_0_clk_core_regs` had taken the port-register skew to 0.533 ns). It also puts back a resized cell
-  that legalization takes more than 30 um away (`lane_corr_q[32]` had been moved 266 um across an SRAM, which
-  caused both slew misses). The rounds count electrical misses and choose between rounds by them
-  (runs/eco-f.rst).
-- Setup and hold of the base revision at sign-off (run rel-base-5, and trial eco-f). Each ECO round delays the clock of failing
-  endpoint registers whose launched paths and D-pin hold can give up the delay (useful skew, port registers left
-  alone), ahead of setup repair; every register so treated is listed with its cell and slacks in runs/rel-base-5.rst.
-- On run r6a, sign-off passes hold in both modes at every corner, the electrical checks (steering SRAM outputs
-  buffered at their pins, every port buffered), antennas, crossings and exceptions.
-- The project's own scripts, each with a self-test on damaged inputs: the floorplan and scan check, the clock check
-  (now with insertion and skew by region and unit), the scan shift simulation and the four-state reset simulation.
-- The base revision at sign-off by one `make RUN=pex_base signoff-level` from a clean clone of commit af574c3 with
-  no build folder (run clean-base): SIGNOFF OPEN with only the die-area misstatement open, every database and view
-  byte-identical to run rel-base-7's (two invocations at two commits). The ECO rounds' put-back of a displaced resized cell now restores the cell's
-  orientation too (commit b5720bf); without it, run rel-base-6's fill stage found 11 cells off the VDD grid.
-- The final revision through the whole flow, the ECO stage, fill, GDS, views and whole sign-off runs, with pins and
-  outline proved equal to the base's and its `rtl` check passing on its layout (run fin-csa-2), and its setup and
-  hold met at sign-off (+0.0287 ns and +0.0446 ns, run fin-eco40).
-- CI time: `.ci/run` (which calls `make ci`) passed in 1,108 s (18.5 minutes) in CI at the landing of commit afbd109,
-  within the 20-minute aim; the landing of 9aff9a6 took 851 s.
-- Hand-off views of both revisions from runs rel-base-7 (equal to run clean-base's) and fin-eco40 (`make views`), integration notes (`doc/integration.rst`), and IR-drop sources where an
-  assumed chip TopMetal2 grid crosses the block's TopMetal1 straps (`make power-sources`).
+  those of sign-off, so its slack equals sign-off's (-0.3766 ns from sign-off against -0.377 ns from the stage on run
+  base-steer).
+- The project's own scripts, each with a self-test on damaged inputs: the floorplan and scan check, the clock check,
+  the scan shift simulation, the four-state reset simulation and the steering SRAM input check.
+- CI runs both revisions' function checks, the base's flow through global placement with its early run and floorplan
+  check, the final's early run on its synthesized netlist and the steering SRAM input check. A rehearsal of `.ci/run`
+  on a clean clone with an empty HOME passed in 1,263 s at commit 31c13b4, beside two sign-off runs; the last landed
+  CI, of the base alone, took 1,091 s.
+- Hand-off views of both revisions from runs base-steer and final-steer (`make views`), integration notes
+  (`doc/integration.rst`), and IR-drop sources where an assumed chip TopMetal2 grid crosses the block's TopMetal1
+  straps (`make power-sources`). The views carry the misses listed below.
+- On the RTL before d701cb6, run clean-base took the base to SIGNOFF OPEN with only the die-area misstatement open, by
+  one `make signoff-level` from a clean clone, and run fin-eco40 met setup and hold on the final revision at sign-off.
+  Those layouts carry the steering defect and are not rebuilt by the present tree.
 
 Open:
 
-- Routing after the ECO round (closed in run rel-base-3, whose three rounds left no marker and whose sign-off
-  routing check passes; kept here for its history): run rel-base's round left 15 Metal5 shorts of `net37639` to the bank macro grid's
-  straps over `u_bank[3].u_ram[0]`, and trial r6e 5. Trials eco-xa and eco-xb on rel-base's routed database
-  (runs/eco-apart.rst) differ only in the move of one register across an SRAM: without it the round converged to
-  no marker, with it the router stopped at the same 5 shorts, and registers are no longer moved (commit 9a5020d).
-  But run rel-base-2's round, with no move, stopped at the same 5 shorts of `net37639` and 11 of `net38221`, so the
-  move is not their cause. Both nets join two buffers in the channel at an SRAM's edge, and the round's new routes
-  cross the SRAM as vertical Metal5 jogs over the macro grid's horizontal straps. Trial eco-xe, which gives every
-  touched net new guides, routed the same repair without them, so nets that kept the guides of their old pins are
-  the likely cause.
-- The ECO stage extracted in the session that then routed and saved: extraction drops the router's patches, so the
-  router redid every net in its first pass (about 23,400 markers) and the whole sign-off run of rel-base counted
-  19,258 Min_Area markers. Each round now runs in a process of its own, and each saved database is extracted in
-  another (commits 9a5020d and 7ab1701); trial eco-xa's first pass then found 3,986 markers. A second round in
-  the same session as the first had stopped with a segmentation fault in the router's pin access (eco-xa, and
-  trial eco-c3 before it); in a process of its own it ran past that point.
-- The ECO stage's second round: in trial eco-xa it reached 3 markers but not none after 48 iterations, so the stage
-  now keeps the last round that left no marker and no antenna net (commit 6aeeec8).
-- The final revision's ECO rounds took up every net after about 30,000 first-pass markers; they now take up only
-  the changed nets, as the base's do (commit 4a1df23). Runs fin-csa and fin-csa-2 ran the final's rounds so, and
-  every round that finished left no router marker and no antenna net (closed; kept here for its history).
-- The ECO round's legalization guard puts back a resized cell that legalization moves more than 30 um (40 um in
-  the final revision). In the full correlator area of the final revision, 30 um put back the upsized fanout buffer
-  `fanout41053` of the final's last failing path in each of rounds 1 to 3 of run fin-csa-2 (31.2, 34.3 and 34.3 um),
-  so setup repair there was in effect limited to cells that fit where they stand. Trial fin-disp tried 40 um on one
-  round (-0.029 ns against -0.068 ns), and run fin-eco40 made the final's whole ECO stage with it: setup +0.0287 ns at
-  sign-off (runs/fin-disp.rst, runs/fin-eco40.rst). The base keeps 30 um, with which its ECO stage met timing.
+- Setup of both revisions on the present RTL. The base misses by 0.377 ns on one correlator path whose adder logic
+  lies far from its registers (a 0.263 pF net behind `wire37841`), after five ECO rounds (runs/base-steer.rst). The
+  final's ECO rounds each read worse setup than its routed database (-0.664, -0.628 and -0.725 ns against -0.559 ns)
+  and its fourth crashed, so its database has no ECO change: setup -0.559 ns on 56 endpoints, hold -0.0607 ns on port
+  paths, 5 SRAM input pins over their slew limit and one antenna net (runs/final-steer.rst). Before d701cb6 the same
+  flow met setup on both revisions, and the cause of the difference was not found.
+- Clocks of both revisions on the present layouts: clk_host's port registers in the base spread over 1.524 ns (limit
+  0.6) behind the ECO stage's buffers for far clock pins, 6 base and 48 final register clock pins exceed 150 ps at the
+  typical corner, and two SRAM clock pins of the base (`u_bank[1].u_ram[1]`) exceed the SRAM's slew limit by 18 ps.
+- Clock skew over the registers (own check): 0.941 ns in the base and 0.717 ns in the final against the 0.30 ns aimed
+  at, with SRAM clock pins up to 0.101 ns late. Four attempts on the tree, on the RTL before d701cb6, are recorded in
+  runs/closure-trials.rst, runs/cts-balance.rst and runs/clock-layers.rst (best 0.636 ns). Their cause is the tree
+  builder's long upper levels; the designed trunk of the plan is not built. The check keeps a register out of the
+  item by the name of its clock driver (`eco_skew_*`), so a register put behind a buffer of that name by other means
+  would also be left out.
+- The final revision's floorplan check fails on its final database: 63.55% placed with repair buffers against its own
+  bound of 62% (53.26% at the start and 59.13% after placement, both passing).
+- Global routing: after antenna repair, OpenROAD's estimate found no global route (EST-0005) on run base-steer's first
+  try, although `check_antennas` had just passed. The stage now routes again when that happens (commit ce94e9b),
+  which left 61 antenna nets for detailed routing's repair. The cause inside OpenROAD was not looked for.
+- OpenROAD crashed in five ECO rounds, each inside `repair_timing` in a global router callback, the last in run
+  final-steer's round 4 (`SwapPinsMove` to `GlobalRouter::addDirtyNet`). The stage keeps the round before each. No
+  crash is worked round.
+- The ECO stage copied a kept routed database with its old date, so a second make invocation ran the whole stage
+  again (run final-steer's sign-off step, stopped by hand). Commit 5cfb8fd dates the copy; no run has used it yet.
 - The ECO stage's round repairs slew on Steiner estimates before it routes and adds antenna diodes, and nothing
-  repairs after that: in eco-xa, `u_correlator.acc_i[1][7]` and `[8]` saw 2.55 to 2.60 ns on their D pins (at most
-  2.507), on nets that also gained diodes. The stage now counts such misses against its own bounds at the slow
-  corner: data pins over 2.3 ns, and register clock pins over 0.225 ns. A round with misses is not met, so another
-  round repairs them on extracted parasitics. The last round's misses are left. The bounds were set from one
-  database (rel-base-5's), since the flow does not load the typical corner at which sign-off judges clock slew.
-- The ECO stage's chain removal takes out nearly every buffer that setup repair inserts (121 of 131 in rel-base,
-  117 of 117 in r6f), because it removes any rebuffer cell that a buffer drives through a net of one load, not only
-  chains of them; setup repair is then in effect sizing only.
-- Clock skew over the registers: 0.636 ns against the 0.30 ns aimed at over the registers without useful skew
-  (runs clean-base and rel-base-7; 0.684 ns in eco-f), and 1.056 ns on the final revision (fin-eco40), whose steering SRAM clock
-  pin also arrives 0.044 ns after its DOUT registers. The own clock check fails on both. Three attempts on the
-  tree are recorded: repeaters on long clock wires and leaf buffers for registers on wide nets
-  (runs/closure-trials.rst), and trial cts-balance's leaf balancing after the tree (runs/cts-balance.rst), which
-  took the base's tree from 0.515 to 0.348 ns at global routing on the placement estimate, but read 1.020 ns
-  after detailed routing on extracted parasitics (rel-base-6's tree: 0.801 ns) and cost 0.16 ns of setup; it is off
-  in the release flow (`CTS_BALANCE=1` turns it on). A fourth attempt, trial clock-layers (runs/clock-layers.rst),
-  routed the balanced tree's clock nets on Metal4 and Metal5 only, the layer that the tree stage estimates them with:
-  1.118 ns after routing. Its latest registers (`u_ingress.tmpl_s0` and `tmpl_s1`) sit behind two upper tree nets of
-  0.39 and 0.40 pF, each on one `sg13g2_buf_8`, whatever layers they take; so the cause is the tree builder's long
-  upper levels, which the plan's trunk would replace. The trunk that the plan asks for is not
-  built. The check keeps a register out of the
-  item by the name of its clock driver (`eco_skew_*`) and prints each such register, so a register put behind a
-  buffer of that name by other means would also be left out.
-- The final revision's one clock pin over the slew limit (218.21 ps at the typical corner,
-  `u_subtract.channel_coef[1].coef_copy[7]_reg/CLK`; 230.65 ps in fin-csa-2, and 2 pins in fin-rg): the ECO stage
-  counts it against its own slow-corner bound in every round and clears it in none (runs/fin-eco40.rst).
-- The final revision's floorplan check fails on its final database: 63.66% placed with repair buffers against its
-  own bound of 62% (53.22% at the start and 58.98% after placement, both passing; fin-eco40; 63.67% in fin-csa-2).
-- OpenROAD crashed in four ECO rounds, each time inside `repair_timing` and each time in a global router
-  callback: in a pin swap (`SwapPinsMove` to `GlobalRouter::addDirtyNet`, run rel-base-6's round 4 and run
-  fin-eco40's round 4), in the router's pin positions for a buffered net (run fin-csa's round 5) and in a sizing
-  move (`SizeUpMove` to `GRouteDbCbk::instItermsDirty`, run fin-csa-2's round 4). The stage kept the round before
-  each, as it is written to, and runs no round after a crash. No crash is worked round.
-- The ECO stage chooses its round by the figures of its extraction session (`flow/extract.tcl`). On run
-  fin-eco40's round 2 that session read -0.0005 ns of setup, while the next round's session on the same SPEF files
-  read +0.029 ns and sign-off +0.0287 ns (in fin-csa-2 they agreed). The cause was not looked for.
+  repairs after that. The stage counts misses against its own slow-corner bounds (data pins over 2.3 ns, register
+  clock pins over 0.225 ns), which were set from one database, since the flow does not load the typical corner.
+- The ECO stage's chain removal takes out nearly every buffer that setup repair inserts, because it removes any
+  rebuffer cell that a buffer drives through a net of one load; setup repair is then in effect sizing only.
+- The ECO stage chooses its round by the figures of its extraction session (`flow/extract.tcl`). On run fin-eco40's
+  round 2 that session read -0.0005 ns, while the next round's session on the same SPEF files read +0.029 ns and
+  sign-off +0.0287 ns. The cause was not looked for.
+- A core reset that falls within a register's setup or hold window at a `clk_core` edge can still leave the steering
+  write registers with a mix of old and new values, because their next values come from logic that the reset clears
+  between edges; a write could then land at a wrong address. Nothing times this, and no simulation can show it.
 - The flow's own session times the reset pins through the test-mode bypass against the functional 8 ns bound (see
   runs/route-r6a.rst).
+- Not done: `make signoff` for both levels in one invocation. Run base-steer took about 4 h 10 min to GDS beside run
+  final-steer, and each sign-off run about 45 minutes.
 
 Every miss of both revisions stands in `signoff/pending` with its figure and cause. Under the project's own keys
 `clock_check` and `floorplan_check` stand the clock check's skew target and the final's placed utilization.
