@@ -44,8 +44,8 @@ clean-base and fin-eco40, on RTL that is no longer in the tree), did not converg
 - Final revision, run final-steer (runs/final-steer.rst): the stage's three rounds each read worse setup than the
   routed database (-0.664, -0.628, -0.725 ns against -0.559 ns) and round 4 crashed in OpenROAD, so the stage kept
   the routed database without any ECO change. The whole sign-off run (recorded) read SIGNOFF FAIL: setup -0.559 ns
-  on 56 endpoints, hold -0.0607 ns at the fast corner on port paths from `cir_data`, 5 SRAM input pins over their
-  slew limit (the steering SRAM's `A_ADDR[5]` at 1.236 ns), one antenna net, and 48 clock pins over 150 ps at the
+  on 56 endpoints, hold -0.0607 ns at the fast corner on port paths from `cir_data`, 5 pins over their slew limit,
+  the worst the steering SRAM's `A_ADDR[5]` at 1.236 ns, one antenna net, and 48 clock pins over 150 ps at the
   typical corner. `frozen` failed only because the clone had no base DEF, and passed on its own once given run
   base-steer's. DRC, LVS, IR, equivalence, gate-level simulation, the rtl check, mutants and goals pass.
 - Each miss stands in `signoff/pending` with its figure. The steps of `make signoff-level` were run by hand in each
@@ -119,7 +119,7 @@ Open:
   lies far from its registers (a 0.263 pF net behind `wire37841`), after five ECO rounds (runs/base-steer.rst). The
   final's ECO rounds each read worse setup than its routed database (-0.664, -0.628 and -0.725 ns against -0.559 ns)
   and its fourth crashed, so its database has no ECO change: setup -0.559 ns on 56 endpoints, hold -0.0607 ns on port
-  paths, 5 SRAM input pins over their slew limit and one antenna net (runs/final-steer.rst). Before d701cb6 the same
+  paths, 5 pins over their slew limit (worst the steering SRAM's `A_ADDR[5]`) and one antenna net (runs/final-steer.rst). Before d701cb6 the same
   flow met setup on both revisions, and the cause of the difference was not found.
 - Clocks of both revisions on the present layouts: clk_host's port registers in the base spread over 1.524 ns (limit
   0.6) behind the ECO stage's buffers for far clock pins, 6 base and 48 final register clock pins exceed 150 ps at the
