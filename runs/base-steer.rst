@@ -131,7 +131,12 @@ antenna, crossings, coverage, grid, equiv, parasitics, corners, macros,
 exceptions, constrained, sdc, routing, power, lvs, gatesim, ir (0.088%),
 mutants (86.7%), rtl, drc and goals (the die area now within the locked
 range). The clocks and electrical misses were then listed in
-signoff/pending. No second whole run was made.
+signoff/pending. A second whole run on the same database and views, with the pending rows
+of this run and ``--record`` (``signoff run`` called directly, with its own
+``--out``), read::
+
+  SIGNOFF OPEN pex_base (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: lock, frozen, levels, faults, record
+
 
 Own scripts
 -----------

@@ -118,8 +118,14 @@ mutants, drc and goals (the die area now within the locked range).
 which this clone did not build. With run base-steer's
 ``10_final.def`` copied into the clone, ``signoff run --only frozen`` (own
 ``--out``) passed, 2 of 2 items. After the run, the misses were listed in
-signoff/pending under narrowed keys. No second whole run was made, so the
-recorded verdict is SIGNOFF FAIL.
+signoff/pending under narrowed keys. A second whole run on the same database and views, with the pending rows
+of this run and ``--record`` (``signoff run`` called directly, with its own
+``--out``), read::
+
+  SIGNOFF OPEN pex_final (not signed off): 26 passed; open: antenna, slack, clocks, electrical; not applicable: lock, levels, faults, record
+
+Its ``frozen`` check passed (2 of 2) with run base-steer's DEF in the clone.
+
 
 Own scripts
 -----------

@@ -94,3 +94,5 @@ final-steer,d701cb6,ECO stage,-0.559,-11.573,-0.022,0,0,,final on the RTL of d70
 signoff-final-steer,d701cb6,sign-off (whole),-0.559178,,-0.060727,,0,1252286,final; recorded with --record; SIGNOFF FAIL 25 passed; failed: frozen (no base DEF in the clone; passes alone with base-steer's) antenna (1 net) slack electrical (5 pins; worst steering A_ADDR[5] 1.236 ns); open: clocks (48 pins 561.79 ps); own: floorplan fails (63.55%) clock check 0.717 ns
 base-steer,ce94e9b,ECO stage,-0.377,-0.441,0.036,0,0,1158249,base on the RTL of d701cb6; global routing routed twice (EST-0005 after antenna repair); five rounds -0.886 -0.468 -0.548 -0.536 -0.377 ns; round 5 kept; one path u_correlator.low_i[3][5] to acc_i[3][27]
 signoff-base-steer,ce94e9b,sign-off (whole),-0.376602,,0.036086,,0,1164308,base; recorded with --record; setup row pending before the run; SIGNOFF FAIL 26 passed; failed: clocks (clk_host port skew 1.524 ns; 6 pins 488.31 ps) electrical (u_bank[1].u_ram[1] clock pins 0.6135 ns); open: slack; own: clock check 0.941 ns and 4 SRAM clock pins; floorplan scan shift reset pass
+signoff-base-steer-b,ce94e9b,sign-off (whole),-0.376602,,0.036086,,0,1164308,base; second whole run on the same database and views with the pending rows; recorded; SIGNOFF OPEN 26 passed; open: slack clocks electrical
+signoff-final-steer-b,d701cb6,sign-off (whole),-0.559178,,-0.060727,,0,1252286,final; second whole run on the same database and views with the pending rows and base-steer's DEF for frozen; recorded; SIGNOFF OPEN 26 passed; open: antenna slack clocks electrical

@@ -48,8 +48,10 @@ clean-base and fin-eco40, on RTL that is no longer in the tree), did not converg
   the worst the steering SRAM's `A_ADDR[5]` at 1.236 ns, one antenna net, and 48 clock pins over 150 ps at the
   typical corner. `frozen` failed only because the clone had no base DEF, and passed on its own once given run
   base-steer's. DRC, LVS, IR, equivalence, gate-level simulation, the rtl check, mutants and goals pass.
-- Each miss stands in `signoff/pending` with its figure. The steps of `make signoff-level` were run by hand in each
-  clone (flow, views, sign-off command, own scripts), not as one `make signoff`.
+- Each miss stands in `signoff/pending` with its figure. A second whole run of each level on the same databases,
+  with those rows and recorded, read: base `SIGNOFF OPEN pex_base (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: lock, frozen, levels, faults, record`; final `SIGNOFF OPEN pex_final (not signed off): 26 passed; open: antenna, slack, clocks, electrical; not applicable: lock, levels, faults, record`.
+  The steps of `make signoff-level` were run by hand in each clone (flow, views, sign-off command, own scripts), not
+  as one `make signoff`.
 
 ## Targets and results
 
