@@ -59,7 +59,7 @@ Figures are from the slow corner (1.08 V, 125 C) with 5% OCV unless a row says o
 
 | Target | Requirement | Base revision (pex_base) | Final revision (pex_final) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL with 26 checks passed: clocks and electrical fail, slack open (setup, pending) (run base-steer, recorded) | SIGNOFF FAIL with 25 checks passed: frozen (no base DEF in the clone; passes alone), antenna, slack and electrical fail, clocks open (run final-steer, recorded) |
+| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN with 26 checks passed, slack, clocks and electrical open on pending rows (run base-steer's second whole run, recorded); its first read SIGNOFF FAIL before the clocks and electrical rows were listed | not signed off: SIGNOFF OPEN with 26 checks passed, antenna, slack, clocks and electrical open on pending rows (run final-steer's second whole run, recorded); its first read SIGNOFF FAIL, with frozen failing for want of the base DEF in the clone |
 | Setup, clk_core | >= 0 | -0.377 ns on 1 endpoint, `u_correlator.low_i[3][5]` to `acc_i[3][27]` (base-steer; 22 registers given useful skew by its ECO rounds) | -0.559 ns on 56 endpoints (final-steer, ECO stage kept the routed database) |
 | Hold, both corners, both modes | >= 0 | met, +0.036 ns (base-steer) | -0.0607 ns at the fast corner, on port paths from `cir_data` (final-steer) |
 | Clock-pin slew, typical corner | 150 ps | 488.31 ps on 6 of 7,306 pins; clk_host port-register skew 1.524 ns (limit 0.6), clk_core 0.245 ns (base-steer) | 561.79 ps on 48 of 8,050 pins; port-register skew 0.282 ns clk_core, 0.392 ns clk_host (final-steer) |
