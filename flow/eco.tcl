@@ -49,14 +49,35 @@ proc extracted_misses {stage} {
   return $total
 }
 
-# Tell whether a round's result is better than the best so far: by slack while either misses timing; where both
-# meet it, by fewer electrical misses, then by slack. Run rel-base-5's third round met timing with 4 electrical
-# misses, and a round that clears them at a little less slack is the one to sign off.
-proc better_round {slack misses best_slack best_misses} {
+# Tell whether a round's result is better than the best so far: first by the number of kinds of miss (setup, hold,
+# electrical), then, while either misses timing, by slack; where both meet it, by fewer electrical misses, then by
+# slack. Run rel-base-5's third round met timing with 4 electrical misses, and a round that clears them at a little
+# less slack is the one to sign off. In run final-steer the stage kept the routed database (setup -0.559 ns, hold
+# -0.022 ns, 47 electrical misses) over its second round (setup -0.628 ns, hold met, 5 misses), and sign-off then
+# failed hold, electrical and antenna as well as setup: a hold miss fails at any clock rate, a setup miss only at
+# this one.
+proc better_round {kinds slack misses best_kinds best_slack best_misses} {
+  if {$kinds != $best_kinds} {
+    return [expr {$kinds < $best_kinds}]
+  }
   if {$slack >= 0 && $best_slack >= 0 && $misses != $best_misses} {
     return [expr {$misses < $best_misses}]
   }
   return [expr {$slack > $best_slack}]
+}
+
+# The kinds of miss of an extracted stage: setup at the slow corner, hold at either, electrical
+proc extracted_kinds {stage} {
+  global out
+  set values [exec cat $out/$stage.slack]
+  foreach name {setup hold_slow hold_fast} {
+    if {![dict exists $values $name] || ![string is double -strict [dict get $values $name]]} {
+      error "$out/$stage.slack: no $name slack"
+    }
+  }
+  return [expr {([dict get $values setup] < 0) +
+                (min([dict get $values hold_slow], [dict get $values hold_fast]) < 0) +
+                ([extracted_misses $stage] > 0)}]
 }
 
 # Extract a saved database to one SPEF for each corner, named after the stage
@@ -111,8 +132,9 @@ set best_spef $last_spef
 set best_drc $last_drc
 set best_slack [extracted_slack $last_spef]
 set best_misses [extracted_misses $last_spef]
+set best_kinds [extracted_kinds $last_spef]
 set best_overflow $overflow
-puts "eco: $last reads a worst slack of $best_slack ns and $best_misses electrical misses"
+puts "eco: $last reads a worst slack of $best_slack ns and $best_misses electrical misses ($best_kinds kinds of miss)"
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   file delete $out/9_eco_round_$round.met $out/9_eco_round_$round.odb
   puts "eco: round $round from $last"
@@ -150,14 +172,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set last_drc $out/reports/9_eco_round_${round}_drc.rpt
   set slack [extracted_slack $last_spef]
   set misses [extracted_misses $last_spef]
-  puts "eco: round $round reads a worst slack of $slack ns and $misses electrical misses against $best_slack ns\
-    and $best_misses in $best"
-  if {[better_round $slack $misses $best_slack $best_misses]} {
+  set kinds [extracted_kinds $last_spef]
+  puts "eco: round $round reads a worst slack of $slack ns and $misses electrical misses ($kinds kinds of miss)\
+    against $best_slack ns and $best_misses ($best_kinds) in $best"
+  if {[better_round $kinds $slack $misses $best_kinds $best_slack $best_misses]} {
     set best $last
     set best_spef $last_spef
     set best_drc $last_drc
     set best_slack $slack
     set best_misses $misses
+    set best_kinds $kinds
     set best_overflow $overflow
   }
 }

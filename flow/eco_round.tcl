@@ -26,6 +26,21 @@ foreach {layer adjustment} $eco_grt_layer_adjust {
 # clk_host's leaf net clknet_4_9_0_clk_host reached u_core_request_catch 1,214 um from its sg13g2_buf_8, and
 # those pins saw 175 ps of slew at the typical corner (limit 150)
 set eco_clock_sink_reach 400.0
+# The pins that share one such buffer lie within this span (um, half the bounding box's perimeter), so that the
+# buffer at their centre stands within reach of each: in run base-steer the 6 far pins of clknet_4_0_0_clk_host,
+# grouped by count alone, were spread so wide that each later round found them far from the buffer before it and
+# added another, and u_record.u_fifo.rd_data[58] ended behind five buffers in a row, 1.52 ns after clk_host's other
+# port registers (sign-off's port skew limit 0.6 ns) with 488 ps of slew at its clock pin
+set eco_clock_sink_span 200.0
+set eco_clock_sink_stem eco_clock_sink_
+# SRAM clock pins over this slew (ns, slow corner) get a stronger driver: sign-off holds them to the SRAMs' Liberty
+# limit of 0.5952 ns, and failed u_bank[1].u_ram[1]'s A_CLK and B_CLK at 0.6135 ns in run base-steer, on a leaf net
+# of the register tree (clknet_7_67_0_clk_core_regs) whose sg13g2_buf_8 stood 225 um from them
+set eco_macro_clock_slew 0.56
+set eco_macro_clock_buffer sg13g2_buf_16
+# Setup repair's rebuffer cells are taken out only where this many or more of them stand in a row, each alone on
+# the output of the one before (see remove_long_rebuffer_chains)
+set eco_rebuffer_chain_length 4
 # A register moves across an SRAM only where the paths that it launches keep this much more slack (ns) than its
 # D pin lacks, for the detour that they take on instead: run r6d's detour cost about 0.5 ns
 set eco_relocation_margin 0.5
@@ -153,8 +168,11 @@ proc skew_failing_endpoints {prefix cells setup_margin hold_margin clock_slew li
     set d_slack [get_property $d_pin slack_max]
     set q_slack [get_property $q_pin slack_max]
     set hold [get_property $d_pin slack_min]
+    # A register whose launched paths or D hold cannot give up the whole miss still takes the cell that fits, for
+    # part of it: run base-steer's last failing endpoint, u_correlator.acc_i[3][27] (D setup -0.377 ns, launched
+    # paths +3.914 ns, D hold +0.328 ns), was never tried while the step asked for the whole miss in hold as well
     if {$d_slack >= 0 || $q_slack eq "" || $hold eq "" ||
-        $q_slack < -$d_slack + 2 * $setup_margin || $hold < -$d_slack + $hold_margin} {
+        $q_slack < 2 * $setup_margin || $hold < 2 * $hold_margin} {
       continue
     }
     if {[dict exists $ports [$inst getName]]} {
@@ -253,7 +271,8 @@ proc buffer_far_clock_sinks {prefix buffer_name reach group_limit} {
         set driver $iterm
       }
     }
-    if {$driver eq ""} {
+    # A net that an earlier round's buffer drives is not buffered again, so that no chain of them grows
+    if {$driver eq "" || [string match ${::eco_clock_sink_stem}* [[$driver getInst] getName]]} {
       continue
     }
     lassign [pin_location $driver] driver_x driver_y
@@ -270,7 +289,7 @@ proc buffer_far_clock_sinks {prefix buffer_name reach group_limit} {
         lappend far $iterm
       }
     }
-    foreach group [expr {[llength $far] > 0 ? [split_pins_by_location $far $group_limit] : {}}] {
+    foreach group [expr {[llength $far] > 0 ? [split_pins_by_span $far $group_limit $::eco_clock_sink_span] : {}}] {
       set name "${prefix}_[incr count]"
       set x 0
       set y 0
@@ -291,6 +310,112 @@ proc buffer_far_clock_sinks {prefix buffer_name reach group_limit} {
     }
   }
   return $count
+}
+
+# Split pins into groups of at most limit pins, each within span (um, half the perimeter of its bounding box), at
+# the median of the wider side
+proc split_pins_by_span {pins limit span} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set points [lmap pin $pins { pin_location $pin }]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= 1 || ([llength $pins] <= $limit && ($width + $height) / double($dbu) <= $span)} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted {}
+  foreach pin $pins point $points {
+    lappend sorted [list [lindex $point $axis] $pin]
+  }
+  set sorted [lsort -integer -index 0 $sorted]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 1 }]
+  set high [lmap entry [lrange $sorted $half end] { lindex $entry 1 }]
+  return [concat [split_pins_by_span $low $limit $span] [split_pins_by_span $high $limit $span]]
+}
+
+# Give SRAM clock pins over slew (ns, the worst loaded corner) a stronger driver: their net's driver, where it is a
+# smaller buffer, becomes the cell bigger. Returns the buffers so resized.
+proc upsize_macro_clock_drivers {slew bigger} {
+  set resized {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set pin_slew [get_property [get_pins [pin_name $iterm]] slew_max]
+      if {$pin_slew eq "" || $pin_slew <= $slew} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set buffer [$driver getInst]
+        set master [[$buffer getMaster] getName]
+        if {[string match sg13g2_buf_* $master] && $master ne $bigger && [lsearch -exact $resized [$buffer getName]] < 0} {
+          replace_cell [get_cells [string map {\\ {}} [$buffer getName]]] $bigger
+          lappend resized [$buffer getName]
+          puts [format "SRAM clock pin %s at %.3f ns: driver %s from %s to %s" [pin_name $iterm] $pin_slew \
+                  [$buffer getName] $master $bigger]
+        }
+      }
+    }
+  }
+  return $resized
+}
+
+# Take out setup repair's rebuffer cells where length or more stand in a row, each the only load of a buffer's
+# output, and leave every shorter run. Setup repair strung 41 sg13g2_buf_1 rebuffer cells on one side path of
+# u_lane[2] in the first trial of the rounds, and that path read -3.305 ns extracted. Taking out every rebuffer
+# behind a buffer instead (the flow's remove_rebuffer_chains, as the rounds did before) took out 162 of the 162 that
+# setup repair had put in run final-steer's second round, and 221 of 248 in its third, so that the rounds kept
+# little of their setup repair: rounds 1 to 3 read -0.664, -0.628 and -0.725 ns from a route at -0.559 ns.
+proc remove_long_rebuffer_chains {length} {
+  set block [ord::get_db_block]
+  # The buffer that alone drives each chained rebuffer
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getITerms]] != 2 || [llength [$input getBTerms]] != 0} {
+      continue
+    }
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        dict set before [$inst getName] [[$iterm getInst] getName]
+      }
+    }
+  }
+  # Group the chained rebuffers by the first of their run
+  set runs [dict create]
+  dict for {name previous} $before {
+    set first $name
+    set steps 0
+    while {[dict exists $before [dict get $before $first]] && [incr steps] < [dict size $before]} {
+      set first [dict get $before $first]
+    }
+    dict lappend runs $first $name
+  }
+  set taken {}
+  dict for {first members} $runs {
+    if {[llength $members] >= $length} {
+      lappend taken {*}$members
+    }
+  }
+  puts "removing [llength $taken] rebuffer cells in runs of $length or more, of [dict size $before] chained"
+  if {[llength $taken] > 0} {
+    remove_buffers {*}[lmap name $taken { string map {\\ {}} $name }]
+  }
+  return [llength $taken]
 }
 
 # Tell whether a point lies inside a macro
@@ -600,8 +725,10 @@ proc eco_round {round setup_margin spef_stage} {
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   # After repair_design, whose legalizer insert_buffer needs: without it, insert_buffer stopped with a floating
   # point exception in dpl::Opendp::pointOffMacro
-  set clock_buffers [buffer_far_clock_sinks eco_clock_sink_$round $cts_sink_buffer $eco_clock_sink_reach $cts_cluster_size]
+  set clock_buffers [buffer_far_clock_sinks $::eco_clock_sink_stem$round $cts_sink_buffer $eco_clock_sink_reach $cts_cluster_size]
   puts "round $round: $clock_buffers buffers for far register clock pins"
+  set macro_drivers [upsize_macro_clock_drivers $::eco_macro_clock_slew $::eco_macro_clock_buffer]
+  puts "round $round: [llength $macro_drivers] SRAM clock drivers resized"
   # Ahead of setup repair, as 'signoff help closing' (Clock gates, trunks and fences) advises for useful skew
   # after the tree. A failure of the step is reported and the round goes on with setup repair alone.
   if {[catch { skew_failing_endpoints eco_skew_$round $::eco_skew_cells $setup_margin $eco_hold_margin \
@@ -610,10 +737,11 @@ proc eco_round {round setup_margin spef_stage} {
     set skewed {}
   }
   puts "round $round: useful skew on [llength $skewed] failing endpoint registers"
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-  # Setup repair strung 41 sg13g2_buf_1 rebuffer cells on one side path of u_lane[2] in the first trial of the
-  # rounds, and that path read -3.305 ns extracted; take such chains out before hold repair
-  remove_rebuffer_chains
+  # Without pin swaps: four rounds of runs rel-base-6, fin-eco40 and final-steer stopped with a segmentation fault
+  # in a pin swap of setup repair (rsz::SwapPinsMove::swapPins to grt::GlobalRouter::addDirtyNet)
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -verbose
+  # Take long runs of rebuffer cells out before hold repair
+  remove_long_rebuffer_chains $::eco_rebuffer_chain_length
   # Repair slew and load again, since taking out a chain leaves its driver with the chain's whole load: in run
   # r6d, _58460_ drove u_correlator.acc_i[1][7] with 3.126 ns of slew (limit 2.507) after the removal
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

@@ -11,8 +11,12 @@
 #   record FIFO's rd_data registers, which the flow reads as 0.222 ns.
 set electrical_data_slew 2.3
 set electrical_clock_slew 0.225
+# - pins whose own limit lies under the flow's SDC limit, the SRAMs' inputs (0.5952 ns at the slow corner), over
+#   that limit: run base-steer's rounds did not count u_bank[1].u_ram[1]'s clock pins (0.613 ns on the stage's
+#   extraction), and sign-off failed them at 0.6135 ns; run final-steer's routed database had the steering SRAM's
+#   A_ADDR[5] at 1.236 ns.
 
-# Count the pins over those bounds. The timer's violator report against the flow's 0.75 ns limit lists every
+# Count the pins over those bounds, data and SRAM pins together. The timer's violator report against the flow's 0.75 ns limit lists every
 # candidate data pin; a line of it that does not parse stops the count, so that a missed report never reads as none.
 proc electrical_misses {} {
   global electrical_data_slew electrical_clock_slew
@@ -27,7 +31,7 @@ proc electrical_misses {} {
     if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> pin limit slew slack]} {
       error "electrical_misses: unparsed line of the slew report: $line"
     }
-    if {$slew > $electrical_data_slew} {
+    if {$slew > $electrical_data_slew || ($limit < $::flow_max_slew && $slew > $limit)} {
       incr data
     }
   }
