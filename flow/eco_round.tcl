@@ -33,6 +33,11 @@ set eco_clock_sink_reach 400.0
 # port registers (sign-off's port skew limit 0.6 ns) with 488 ps of slew at its clock pin
 set eco_clock_sink_span 200.0
 set eco_clock_sink_stem eco_clock_sink_
+# Leaf clock buffers far from their registers move to them first (see move_leaf_clock_buffer), in the final revision
+# only: the base's run base-ecofix read SIGNOFF PASS with the stage as it was before the move (commit a06b5b7), and
+# its stage keeps those steps. A trial of round 1's first steps on the base's routed database moved 11 leaf clock
+# buffers.
+set eco_move_leaf_clock_buffers [expr {$::env(FLOW_RUN) eq "pex_final"}]
 # SRAM clock pins over this slew (ns, slow corner) get a stronger driver: sign-off holds them to the SRAMs' Liberty
 # limit of 0.5952 ns, and failed u_bank[1].u_ram[1]'s A_CLK and B_CLK at 0.6135 ns in run base-steer, on a leaf net
 # of the register tree (clknet_7_67_0_clk_core_regs) whose sg13g2_buf_8 stood 225 um from them
@@ -275,6 +280,9 @@ proc buffer_far_clock_sinks {prefix buffer_name reach group_limit} {
     if {$driver eq "" || [string match ${::eco_clock_sink_stem}* [[$driver getInst] getName]]} {
       continue
     }
+    if {$::eco_move_leaf_clock_buffers} {
+      move_leaf_clock_buffer $net $driver [expr {$reach / 2.0}]
+    }
     lassign [pin_location $driver] driver_x driver_y
     set far {}
     foreach iterm [$net getITerms] {
@@ -310,6 +318,61 @@ proc buffer_far_clock_sinks {prefix buffer_name reach group_limit} {
     }
   }
   return $count
+}
+
+# Move a leaf clock buffer that stands farther than reach (um) from the centre of its register clock pins to that
+# centre, before its far pins are buffered. In run final-ecofix's first round the clock tree's leaf buffer
+# clkbuf_4_5_0_clk_host stood at (1192, 822) um while its five register clock pins lay 480 to 1,000 um away, along
+# y = 1,300 um from x = 814 to 1,732 um (record FIFO read registers): each far group got a buffer of its own at the
+# end of a long branch (0.625 pF on the leaf net), and u_record.u_fifo.rd_data[60] was clocked 1.25 ns after
+# rd_data[62] at the slow corner, a hold miss of -0.453 ns at the fast corner and a clk_host port skew over the
+# 0.6 ns limit. Only a net whose loads are all registers (or the tree's dummy loads and diodes) is moved, and the
+# input wire of the moved buffer then carries the distance, with a single load.
+proc move_leaf_clock_buffer {net driver reach} {
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sum_x 0
+  set sum_y 0
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
+    if {[$master getType] ne "CORE" || [string match sg13g2_buf_* [$master getName]] ||
+        [string match *lgcp* [$master getName]]} {
+      return 0
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      lassign [pin_location $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr registers
+    }
+  }
+  if {$registers == 0} {
+    return 0
+  }
+  set centre_x [expr {$sum_x / $registers}]
+  set centre_y [expr {$sum_y / $registers}]
+  lassign [pin_location $driver] driver_x driver_y
+  if {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu) <= $reach ||
+      [inside_macro $centre_x $centre_y]} {
+    return 0
+  }
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation [expr {$old_x + $centre_x - $driver_x}] [expr {$old_y + $centre_y - $driver_y}]
+  puts [format "moved leaf clock buffer %s from (%.1f, %.1f) to the centre of its %d register clock pins at (%.1f, %.1f) um" \
+          [$inst getName] [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}] $registers \
+          [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
+  return 1
 }
 
 # Split pins into groups of at most limit pins, each within span (um, half the perimeter of its bounding box), at
