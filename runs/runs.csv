@@ -96,3 +96,5 @@ base-steer,ce94e9b,ECO stage,-0.377,-0.441,0.036,0,0,1158249,base on the RTL of 
 signoff-base-steer,ce94e9b,sign-off (whole),-0.376602,,0.036086,,0,1164308,base; recorded with --record; setup row pending before the run; SIGNOFF FAIL 26 passed; failed: clocks (clk_host port skew 1.524 ns; 6 pins 488.31 ps) electrical (u_bank[1].u_ram[1] clock pins 0.6135 ns); open: slack; own: clock check 0.941 ns and 4 SRAM clock pins; floorplan scan shift reset pass
 signoff-base-steer-b,ce94e9b,sign-off (whole),-0.376602,,0.036086,,0,1164308,base; second whole run on the same database and views with the pending rows; recorded; SIGNOFF OPEN 26 passed; open: slack clocks electrical
 signoff-final-steer-b,d701cb6,sign-off (whole),-0.559178,,-0.060727,,0,1252286,final; second whole run on the same database and views with the pending rows and base-steer's DEF for frozen; recorded; SIGNOFF OPEN 26 passed; open: antenna slack clocks electrical
+base-ecofix,a06b5b7,ECO stage,0.022,0.000,0.036,0,0,1163239,"base on base-steer's routed database; ECO stage of a06b5b7 (rebuffer runs of four or more only, far clock pins grouped by span, SRAM clock drivers upsized, partial useful skew, no pin swap); rounds -0.056 and +0.022 ns; met after round 2"
+signoff-base-ecofix,a06b5b7,sign-off (whole),0.022069,,0.035942,,0,1163239,base; recorded with --record; SIGNOFF PASS 29 passed; clk_host port skew 0.22466 ns; clock-pin slew 103.79 ps; own: clock check 0.904 ns and 2 SRAM clock pins fail; floorplan scan shift reset pass
