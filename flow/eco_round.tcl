@@ -376,27 +376,24 @@ proc move_leaf_clock_buffer {net driver reach} {
 }
 
 # Split pins into groups of at most limit pins, each within span (um, half the perimeter of its bounding box), at
-# the median of the wider side
+# the median of the wider side: split_pins_by_location splits by count, and a group wider than span is split once
+# more at its median (a limit of half the group) and judged again
 proc split_pins_by_span {pins limit span} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set points [lmap pin $pins { pin_location $pin }]
-  set xs [lmap point $points { lindex $point 0 }]
-  set ys [lmap point $points { lindex $point 1 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $pins] <= 1 || ([llength $pins] <= $limit && ($width + $height) / double($dbu) <= $span)} {
-    return [list $pins]
+  set groups {}
+  foreach group [split_pins_by_location $pins $limit] {
+    set points [lmap pin $group { pin_location $pin }]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $group] <= 1 || $extent / double($dbu) <= $span} {
+      lappend groups $group
+    } else {
+      lappend groups {*}[split_pins_by_span $group [expr {([llength $group] + 1) / 2}] $span]
+    }
   }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted {}
-  foreach pin $pins point $points {
-    lappend sorted [list [lindex $point $axis] $pin]
-  }
-  set sorted [lsort -integer -index 0 $sorted]
-  set half [expr {[llength $sorted] / 2}]
-  set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 1 }]
-  set high [lmap entry [lrange $sorted $half end] { lindex $entry 1 }]
-  return [concat [split_pins_by_span $low $limit $span] [split_pins_by_span $high $limit $span]]
+  return $groups
 }
 
 # Give SRAM clock pins over slew (ns, the worst loaded corner) a stronger driver: their net's driver, where it is a
