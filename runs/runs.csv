@@ -98,3 +98,5 @@ signoff-base-steer-b,ce94e9b,sign-off (whole),-0.376602,,0.036086,,0,1164308,bas
 signoff-final-steer-b,d701cb6,sign-off (whole),-0.559178,,-0.060727,,0,1252286,final; second whole run on the same database and views with the pending rows and base-steer's DEF for frozen; recorded; SIGNOFF OPEN 26 passed; open: antenna slack clocks electrical
 base-ecofix,a06b5b7,ECO stage,0.022,0.000,0.036,0,0,1163239,"base on base-steer's routed database; ECO stage of a06b5b7 (rebuffer runs of four or more only, far clock pins grouped by span, SRAM clock drivers upsized, partial useful skew, no pin swap); rounds -0.056 and +0.022 ns; met after round 2"
 signoff-base-ecofix,a06b5b7,sign-off (whole),0.022069,,0.035942,,0,1163239,base; recorded with --record; SIGNOFF PASS 29 passed; clk_host port skew 0.22466 ns; clock-pin slew 103.79 ps; own: clock check 0.904 ns and 2 SRAM clock pins fail; floorplan scan shift reset pass
+final-ecofix,ee4823e,ECO stage,-0.120,,0.019,0,0,1258560,"final; global and detailed routing again (same figures as final-steer); first ECO stage at a06b5b7 stopped in round 2 (clk_host leaf buffers far from their registers, hold -0.453 ns); stage of ee4823e: rounds -0.455 -0.294 -0.308 -0.120 -0.135 ns; round 4 kept; hold met"
+signoff-final-ecofix,ee4823e,sign-off (whole),-0.119605,,0.012323,,0,1258560,final; recorded with --record; pending rows set from a run of the timing groups before it; SIGNOFF OPEN 27 passed; open: slack (setup 5 endpoints z_q) clocks (clk_host port skew 0.681 ns; 4 pins 267.92 ps) electrical (steering SRAM A_ADDR[5] 1.214 ns); own: clock check 0.707 ns and floorplan 63.86% fail; scan shift reset pass

@@ -19,17 +19,17 @@ pex_base,wire_length_um,4.0591e+06
 pex_final,bench_cycles,178024
 pex_final,bench_cycles_per_path,5542
 pex_final,bench_lanes,3
-pex_final,cell_area_um2,1.25229e+06
+pex_final,cell_area_um2,1.25856e+06
 pex_final,core_area_um2,3.49961e+06
 pex_final,die_area_um2,3.66089e+06
 pex_final,excepted_endpoints,404
 pex_final,exceptions,12
-pex_final,hold_slack_ns,-0.060727
+pex_final,hold_slack_ns,0.012323
 pex_final,max_delays_ns,8
 pex_final,path_turnaround_cycles,80.6667
 pex_final,period_ns,8.0128
-pex_final,power_mw,97.0067
-pex_final,setup_slack_ns,-0.559178
+pex_final,power_mw,97.318
+pex_final,setup_slack_ns,-0.119605
 pex_final,synth_cells,59464
 pex_final,timed_endpoints,35270
-pex_final,wire_length_um,4.34038e+06
+pex_final,wire_length_um,4.35083e+06
