@@ -115,8 +115,8 @@ Closed:
   the scan shift simulation, the four-state reset simulation and the steering SRAM input check.
 - CI runs both revisions' function checks, the base's flow through global placement with its early run and floorplan
   check, the final's early run on its synthesized netlist and the steering SRAM input check. A rehearsal of `.ci/run`
-  on a clean clone with an empty HOME passed in 866 s at commit 4e4666c, beside run final-ecofix's ECO stage; the
-  last landed CI took 905 s.
+  on a clean clone with an empty HOME passed in 814 s at commit 0772ba9 (and in 866 s at 4e4666c, beside run
+  final-ecofix's ECO stage); the last landed CI took 905 s.
 - Hand-off views of both revisions from runs base-ecofix and final-ecofix (`make views`), integration notes
   (`doc/integration.rst`), and IR-drop sources where an assumed chip TopMetal2 grid crosses the block's TopMetal1
   straps (`make power-sources`). The final's views carry the misses listed below.
