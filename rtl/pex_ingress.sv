@@ -100,6 +100,8 @@ module pex_ingress
   logic        steer_we_q;
   logic [5:0]  steer_addr_q;
   logic [63:0] steer_data_q;
+  logic [5:0]  steer_addr_next;
+  logic [63:0] steer_data_next;
   logic        template_write;
 
   // derived templates
@@ -361,17 +363,13 @@ module pex_ingress
   // reset, so every input of its macro comes from a register without a
   // reset, which changes only at a clock edge. In reset pop_config is low,
   // so the write enable clears at the first edge.
-  always_ff @(posedge clk) begin
-    steer_we_q <= pop_config & (config_addr[7:6] == REG_STEER_BASE[7:6]);
-    if (pop_config) begin
-      steer_addr_q <= config_addr[5:0];
-    end
-  end
+  assign steer_addr_next = pop_config ? config_addr[5:0] : steer_addr_q;
+  assign steer_data_next = pop_config ? config_value : steer_data_q;
 
   always_ff @(posedge clk) begin
-    if (pop_config) begin
-      steer_data_q <= config_value;
-    end
+    steer_we_q <= pop_config & (config_addr[7:6] == REG_STEER_BASE[7:6]);
+    steer_addr_q <= steer_addr_next;
+    steer_data_q <= steer_data_next;
   end
 
   assign steer_we = steer_we_q;
