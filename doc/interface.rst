@@ -560,7 +560,9 @@ domain, two edges of that domain's clock after the pin rises.
        cleared. Beats waiting in the skid buffer are dropped, STEER writes
        among them. The FIFO's core side is released at the eighth
        ``clk_core`` edge after the pin rises. The CIR banks and the steering
-       table keep their contents.
+       table keep their contents: a STEER write in flight when the pin falls
+       lands whole or not at all, and every other direction keeps the word
+       last written to it.
      - The FIFO's host side is emptied at the second ``clk_host`` edge after
        the pin falls; a record offered before that edge can still be taken.
        ``rec_valid`` then stays 0 until the fourth ``clk_host`` edge after

@@ -116,10 +116,15 @@ All units use ``import pex_pkg::*;`` and run on ``clk_core`` unless noted. A
 signal presented in cycle c is sampled at the rising edge that ends cycle c.
 Core-domain control registers reset asynchronously on the synchronized core reset
 ``rst_n``, and datapath registers need no reset. The registers that drive the
-steering SRAM (``steer_we_q`` and ``steer_addr_q`` in the ingress, ``fetch`` and
-``fetch_dir`` in search control) have no reset, so that a core reset never
-moves the SRAM's inputs between clock edges while the table keeps its
-contents. Their enables clear at the first edge in reset. The engine is the correlator,
+steering SRAM (``steer_we_q``, ``steer_addr_q`` and ``steer_data_q`` in the
+ingress, ``fetch`` and ``fetch_dir`` in search control) have no reset, so that a
+core reset never moves the SRAM's inputs between clock edges while the table
+keeps its contents. The write address and data registers load from the skid
+buffer's head whenever it holds a STEER beat, and the head has no reset, so
+their next values do not move between edges either; only the write enable
+follows the beat's pop, which the reset clears, so a reset near an edge decides
+only whether the write in flight happens. The enables clear at the first edge
+in reset. The engine is the correlator,
 steering, lanes, winner, subtract unit and search control together.
 
 The ingress sends at most one fill request per cycle to all four banks:

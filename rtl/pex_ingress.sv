@@ -100,6 +100,7 @@ module pex_ingress
   logic        steer_we_q;
   logic [5:0]  steer_addr_q;
   logic [63:0] steer_data_q;
+  logic        steer_load;
   logic [5:0]  steer_addr_next;
   logic [63:0] steer_data_next;
   logic        template_write;
@@ -361,10 +362,16 @@ module pex_ingress
 
   // Write the steering table. The table keeps its contents through a core
   // reset, so every input of its macro comes from a register without a
-  // reset, which changes only at a clock edge. In reset pop_config is low,
-  // so the write enable clears at the first edge.
-  assign steer_addr_next = pop_config ? config_addr[5:0] : steer_addr_q;
-  assign steer_data_next = pop_config ? config_value : steer_data_q;
+  // reset, which changes only at a clock edge. The address and data registers
+  // load from the skid buffer's head whenever it holds a STEER beat; the head
+  // has no reset, so their next values also change only at a clock edge. Only
+  // the write enable follows pop_config, which the reset clears, so a reset
+  // near an edge decides only whether the write in flight happens, never its
+  // address or word. In reset pop_config is low, so the write enable clears
+  // at the first edge.
+  assign steer_load = head_is_config & (config_addr[7:6] == REG_STEER_BASE[7:6]);
+  assign steer_addr_next = steer_load ? config_addr[5:0] : steer_addr_q;
+  assign steer_data_next = steer_load ? config_value : steer_data_q;
 
   always_ff @(posedge clk) begin
     steer_we_q <= pop_config & (config_addr[7:6] == REG_STEER_BASE[7:6]);

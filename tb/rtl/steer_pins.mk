@@ -8,7 +8,7 @@ STEER_PINS_SRAM := $(addprefix /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/
 STEER_PINS_THREADS ?= 2
 VERILATOR ?= verilator
 
-.PHONY: check-steer-pins check-steer-pins-selftest
+.PHONY: check-steer-pins check-steer-pins-selftest check-steer-pins-damaged
 
 # Build the bench on RTL files and run the table load with resets: folder, RTL files
 define steer_pins_run
@@ -30,13 +30,21 @@ check-steer-pins:
 	@if grep -q '^BENCH PASS' $(STEER_PINS)/run.log && grep -q '^steer pins: PASS' $(STEER_PINS)/run.log; \
 	then echo "check-steer-pins: PASS"; else echo "check-steer-pins: FAIL"; exit 1; fi
 
-# Put the asynchronous core reset back on the steering write and fetch registers in a copy of the RTL,
-# and expect the pin check to fail on it
+# Damage a copy of the RTL in each way below and expect the pin check to fail on it: the asynchronous core
+# reset put back on the steering write and fetch registers, and pop_config, which the reset clears, as the
+# load enable of the write address and data registers
+STEER_PINS_DAMAGES := async_reset load_enable
+
 check-steer-pins-selftest:
-	@rm -rf $(STEER_PINS)/selftest && mkdir -p $(STEER_PINS)/selftest/rtl
-	cp $(STEER_PINS_RTL) $(STEER_PINS)/selftest/rtl/
-	patch -s -d $(STEER_PINS)/selftest -p1 < tests/cases/steer_pins_async_reset.patch
-	$(call steer_pins_run,$(STEER_PINS)/selftest,$(addprefix $(STEER_PINS)/selftest/,$(STEER_PINS_RTL)))
-	@if grep -q '^steer pins: FAIL' $(STEER_PINS)/selftest/run.log && grep -q '^STEER PINS FAIL' $(STEER_PINS)/selftest/run.log; \
-	then echo "check-steer-pins-selftest: PASS (the check fails on registers with an asynchronous reset)"; \
-	else echo "check-steer-pins-selftest: FAIL (the check passed a damaged copy)"; exit 1; fi
+	@status=0; for damage in $(STEER_PINS_DAMAGES); do \
+	  $(MAKE) --no-print-directory STEER_PINS_DAMAGE=$$damage check-steer-pins-damaged || status=1; \
+	done; exit $$status
+
+check-steer-pins-damaged:
+	@rm -rf $(STEER_PINS)/selftest-$(STEER_PINS_DAMAGE) && mkdir -p $(STEER_PINS)/selftest-$(STEER_PINS_DAMAGE)/rtl
+	cp $(STEER_PINS_RTL) $(STEER_PINS)/selftest-$(STEER_PINS_DAMAGE)/rtl/
+	patch -s -d $(STEER_PINS)/selftest-$(STEER_PINS_DAMAGE) -p1 < tests/cases/steer_pins_$(STEER_PINS_DAMAGE).patch
+	$(call steer_pins_run,$(STEER_PINS)/selftest-$(STEER_PINS_DAMAGE),$(addprefix $(STEER_PINS)/selftest-$(STEER_PINS_DAMAGE)/,$(STEER_PINS_RTL)))
+	@if grep -q '^steer pins: FAIL' $(STEER_PINS)/selftest-$(STEER_PINS_DAMAGE)/run.log && grep -q '^STEER PINS FAIL' $(STEER_PINS)/selftest-$(STEER_PINS_DAMAGE)/run.log; \
+	then echo "check-steer-pins-selftest: PASS (the check fails on the copy with $(STEER_PINS_DAMAGE))"; \
+	else echo "check-steer-pins-selftest: FAIL (the check passed the copy with $(STEER_PINS_DAMAGE))"; exit 1; fi
