@@ -33,16 +33,26 @@ set eco_clock_sink_reach 400.0
 # port registers (sign-off's port skew limit 0.6 ns) with 488 ps of slew at its clock pin
 set eco_clock_sink_span 200.0
 set eco_clock_sink_stem eco_clock_sink_
-# Leaf clock buffers far from their registers move to them first (see move_leaf_clock_buffer), in the final revision
-# only: the base's run base-ecofix read SIGNOFF PASS with the stage as it was before the move (commit a06b5b7), and
-# its stage keeps those steps. A trial of round 1's first steps on the base's routed database moved 11 leaf clock
-# buffers.
-set eco_move_leaf_clock_buffers [expr {$::env(FLOW_RUN) eq "pex_final"}]
+# Leaf clock buffers far from their registers move to them first (see move_leaf_clock_buffer). The clock tree leaves
+# such buffers in both revisions: a trial of round 1's first steps on run base-steer's routed database moved 11 of
+# them, and run final-ecofix's stage moved 16.
+set eco_move_leaf_clock_buffers 1
 # SRAM clock pins over this slew (ns, slow corner) get a stronger driver: sign-off holds them to the SRAMs' Liberty
 # limit of 0.5952 ns, and failed u_bank[1].u_ram[1]'s A_CLK and B_CLK at 0.6135 ns in run base-steer, on a leaf net
 # of the register tree (clknet_7_67_0_clk_core_regs) whose sg13g2_buf_8 stood 225 um from them
 set eco_macro_clock_slew 0.56
 set eco_macro_clock_buffer sg13g2_buf_16
+# SRAM data and control input pins over this slew (ns, slow corner) get a buffer of their own just outside the SRAM's
+# edge next to the pin, unless their driver already stands within eco_macro_input_near (um) of the pin. Sign-off holds
+# them to the SRAMs' Liberty limit of 0.5952 ns, and run final-ecofix's five rounds left the steering SRAM's A_ADDR[5]
+# at 1.214 ns (and A_ADDR[2], [4], [1] and A_WEN over the limit): their drivers (wire44183, an sg13g2_buf_4) stood
+# above the SRAM, the pins lie on its bottom edge, and repair_design, which estimates a changed net by its Steiner
+# tree straight across the SRAM, never buffered them, while the router takes the wire round the SRAM.
+set eco_macro_input_slew 0.5
+set eco_macro_input_buffer sg13g2_buf_4
+set eco_macro_input_stem eco_macro_input_
+set eco_macro_input_offset 5.0
+set eco_macro_input_near 50.0
 # Setup repair's rebuffer cells are taken out only where this many or more of them stand in a row, each alone on
 # the output of the one before (see remove_long_rebuffer_chains)
 set eco_rebuffer_chain_length 4
@@ -318,6 +328,67 @@ proc buffer_far_clock_sinks {prefix buffer_name reach group_limit} {
     }
   }
   return $count
+}
+
+# Buffer SRAM input pins (not clock pins) whose slew exceeds slew (ns) on the timer's parasitics: each gets a
+# buffer_name cell of its own, offset (um) outside the SRAM's edge nearest to the pin, so that only a short wire
+# joins the buffer to the pin. A pin whose driver stands within near (um) of it is left alone and reported, so
+# that no round stacks a second buffer in front of the one before. Returns the buffered pins.
+proc buffer_slow_macro_inputs {prefix buffer_name slew offset near} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered {}
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [pin_name $iterm]
+      set pin_slew [get_property [get_pins $pin] slew_max]
+      if {$pin_slew eq ""} {
+        error "buffer_slow_macro_inputs: no slew at $pin"
+      }
+      if {$pin_slew <= $slew} {
+        continue
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      lassign [pin_location $iterm] x y
+      if {$driver ne ""} {
+        lassign [pin_location $driver] driver_x driver_y
+        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) <= $near} {
+          puts [format "%s: %.3f ns of slew with its driver %s near it, left alone" $pin $pin_slew \
+                  [[$driver getInst] getName]]
+          continue
+        }
+      }
+      # Step out across the SRAM's edge nearest to the pin
+      set step [expr {round($offset * $dbu)}]
+      set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+                      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+                      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+                      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+      lassign [lindex [lsort -integer -index 0 $edges] 0] -> buffer_x buffer_y
+      set name "${prefix}_[incr count]"
+      insert_buffer -buffer_cell $buffer_name -net [get_nets [$net getName]] -load_pins [get_pins $pin] \
+        -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+      puts [format "%s: %.3f ns of slew, buffered at (%.1f, %.1f) um" $pin $pin_slew \
+              [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]]
+      lappend buffered $pin
+    }
+  }
+  return $buffered
 }
 
 # Move a leaf clock buffer that stands farther than reach (um) from the centre of its register clock pins to that
@@ -789,6 +860,9 @@ proc eco_round {round setup_margin spef_stage} {
   puts "round $round: $clock_buffers buffers for far register clock pins"
   set macro_drivers [upsize_macro_clock_drivers $::eco_macro_clock_slew $::eco_macro_clock_buffer]
   puts "round $round: [llength $macro_drivers] SRAM clock drivers resized"
+  set macro_inputs [buffer_slow_macro_inputs $::eco_macro_input_stem$round $::eco_macro_input_buffer \
+                      $::eco_macro_input_slew $::eco_macro_input_offset $::eco_macro_input_near]
+  puts "round $round: [llength $macro_inputs] SRAM input pins buffered"
   # Ahead of setup repair, as 'signoff help closing' (Clock gates, trunks and fences) advises for useful skew
   # after the tree. A failure of the step is reported and the round goes on with setup repair alone.
   if {[catch { skew_failing_endpoints eco_skew_$round $::eco_skew_cells $setup_margin $eco_hold_margin \
