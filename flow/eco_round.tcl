@@ -42,6 +42,11 @@ set eco_move_leaf_clock_buffers 1
 # of the register tree (clknet_7_67_0_clk_core_regs) whose sg13g2_buf_8 stood 225 um from them
 set eco_macro_clock_slew 0.56
 set eco_macro_clock_buffer sg13g2_buf_16
+# A driver farther than this (um) from those pins leaves them a buffer of their own instead (see
+# upsize_macro_clock_drivers)
+set eco_macro_clock_near 100.0
+set eco_macro_clock_local sg13g2_buf_8
+set eco_macro_clock_stem eco_macro_clock_
 # SRAM data and control input pins over this slew (ns, slow corner) get a buffer of their own just outside the SRAM's
 # edge next to the pin, unless their driver already stands within eco_macro_input_near (um) of the pin. Sign-off holds
 # them to the SRAMs' Liberty limit of 0.5952 ns, and run final-ecofix's five rounds left the steering SRAM's A_ADDR[5]
@@ -372,13 +377,7 @@ proc buffer_slow_macro_inputs {prefix buffer_name slew offset near} {
           continue
         }
       }
-      # Step out across the SRAM's edge nearest to the pin
-      set step [expr {round($offset * $dbu)}]
-      set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
-                      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
-                      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
-                      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
-      lassign [lindex [lsort -integer -index 0 $edges] 0] -> buffer_x buffer_y
+      lassign [outside_macro_edge $box $x $y [expr {round($offset * $dbu)}]] buffer_x buffer_y
       set name "${prefix}_[incr count]"
       insert_buffer -buffer_cell $buffer_name -net [get_nets [$net getName]] -load_pins [get_pins $pin] \
         -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
@@ -467,14 +466,33 @@ proc split_pins_by_span {pins limit span} {
   return $groups
 }
 
-# Give SRAM clock pins over slew (ns, the worst loaded corner) a stronger driver: their net's driver, where it is a
-# smaller buffer, becomes the cell bigger. Returns the buffers so resized.
-proc upsize_macro_clock_drivers {slew bigger} {
-  set resized {}
-  foreach inst [[ord::get_db_block] getInsts] {
+# The point offset (dbu) outside a macro's box across the edge nearest to (x, y)
+proc outside_macro_edge {box x y offset} {
+  set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $offset}] $y] \
+                  [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $offset}] $y] \
+                  [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $offset}]] \
+                  [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $offset}]]]
+  return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
+
+# Give SRAM clock pins over slew (ns, the worst loaded corner) a stronger driver. Where their net's driver stands
+# within near (um) of the pins, it becomes the cell bigger if it is a smaller buffer. Where it stands farther, the
+# SRAM's pins on that net get a buffer local of their own, offset (um) outside the SRAM's edge next to them. In the
+# first ECO stage of run base-rebuild, round 1, clkbuf_7_5_0_clk_core_regs (an sg13g2_buf_8) stood 238 um from
+# u_bank[0].u_ram[1]'s clock pins with four leaf buffers beyond them; its upsize to sg13g2_buf_16 found room only
+# 117.8 um away and was put back, and the pins kept 0.66 ns of slew. A trial on that round's database gave the pins
+# a buffer of their own 11 um below them instead (0.052 ns on estimates). Returns the buffers so resized or added.
+proc upsize_macro_clock_drivers {prefix slew bigger local near offset} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set changed {}
+  set count 0
+  foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
+    # This SRAM's clock pins over the slew, by net
+    set slow [dict create]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
@@ -484,22 +502,69 @@ proc upsize_macro_clock_drivers {slew bigger} {
       if {$pin_slew eq "" || $pin_slew <= $slew} {
         continue
       }
-      foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} {
-          continue
-        }
-        set buffer [$driver getInst]
-        set master [[$buffer getMaster] getName]
-        if {[string match sg13g2_buf_* $master] && $master ne $bigger && [lsearch -exact $resized [$buffer getName]] < 0} {
-          replace_cell [get_cells [string map {\\ {}} [$buffer getName]]] $bigger
-          lappend resized [$buffer getName]
-          puts [format "SRAM clock pin %s at %.3f ns: driver %s from %s to %s" [pin_name $iterm] $pin_slew \
-                  [$buffer getName] $master $bigger]
+      dict lappend slow [$net getName] [list $iterm $pin_slew]
+    }
+    dict for {net_name entries} $slow {
+      set net [$block findNet $net_name]
+      set x 0
+      set y 0
+      foreach entry $entries {
+        lassign [pin_location [lindex $entry 0]] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+      }
+      set x [expr {$x / [llength $entries]}]
+      set y [expr {$y / [llength $entries]}]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
         }
       }
+      if {$driver eq ""} {
+        continue
+      }
+      set buffer [$driver getInst]
+      set master [[$buffer getMaster] getName]
+      lassign [pin_location $driver] driver_x driver_y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      set pins [join [lmap entry $entries { format "%s at %.3f ns" [pin_name [lindex $entry 0]] [lindex $entry 1] }] ", "]
+      if {$distance <= $near} {
+        if {[string match sg13g2_buf_* $master] && $master ne $bigger && [lsearch -exact $changed [$buffer getName]] < 0} {
+          replace_cell [get_cells [string map {\\ {}} [$buffer getName]]] $bigger
+          lappend changed [$buffer getName]
+          puts [format "SRAM clock pins %s: driver %s, %.1f um away, from %s to %s" $pins [$buffer getName] \
+                  $distance $master $bigger]
+        } else {
+          puts [format "SRAM clock pins %s: driver %s (%s) %.1f um away, left alone" $pins [$buffer getName] \
+                  $master $distance]
+        }
+        continue
+      }
+      lassign [outside_macro_edge [$inst getBBox] $x $y [expr {round($offset * $dbu)}]] buffer_x buffer_y
+      set name "${prefix}_[incr count]"
+      set load_pins [lmap entry $entries { get_pins [pin_name [lindex $entry 0]] }]
+      insert_buffer -buffer_cell $local -net [get_nets $net_name] -load_pins $load_pins \
+        -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+      set branch [[lindex $entries 0 0] getNet]
+      $branch setSigType CLOCK
+      set added ""
+      foreach iterm [$branch getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set added [[$iterm getInst] getName]
+        }
+      }
+      if {$added eq "" || $branch eq $net} {
+        error "upsize_macro_clock_drivers: no buffer on [pin_name [lindex $entries 0 0]] after insert_buffer"
+      }
+      lappend changed $added
+      puts [format "SRAM clock pins %s: driver %s %.1f um away, %s %s added at (%.1f, %.1f) um" $pins \
+              [$buffer getName] $distance $local $added [expr {$buffer_x / double($dbu)}] \
+              [expr {$buffer_y / double($dbu)}]]
     }
   }
-  return $resized
+  return $changed
 }
 
 # Take out setup repair's rebuffer cells where length or more stand in a row, each the only load of a buffer's
@@ -858,8 +923,10 @@ proc eco_round {round setup_margin spef_stage} {
   # point exception in dpl::Opendp::pointOffMacro
   set clock_buffers [buffer_far_clock_sinks $::eco_clock_sink_stem$round $cts_sink_buffer $eco_clock_sink_reach $cts_cluster_size]
   puts "round $round: $clock_buffers buffers for far register clock pins"
-  set macro_drivers [upsize_macro_clock_drivers $::eco_macro_clock_slew $::eco_macro_clock_buffer]
-  puts "round $round: [llength $macro_drivers] SRAM clock drivers resized"
+  set macro_drivers [upsize_macro_clock_drivers $::eco_macro_clock_stem$round $::eco_macro_clock_slew \
+                      $::eco_macro_clock_buffer $::eco_macro_clock_local $::eco_macro_clock_near \
+                      $::eco_macro_input_offset]
+  puts "round $round: [llength $macro_drivers] SRAM clock drivers resized or added"
   set macro_inputs [buffer_slow_macro_inputs $::eco_macro_input_stem$round $::eco_macro_input_buffer \
                       $::eco_macro_input_slew $::eco_macro_input_offset $::eco_macro_input_near]
   puts "round $round: [llength $macro_inputs] SRAM input pins buffered"
