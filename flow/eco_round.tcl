@@ -37,6 +37,7 @@ set eco_clock_sink_stem eco_clock_sink_
 # such buffers in both revisions: a trial of round 1's first steps on run base-steer's routed database moved 11 of
 # them, and run final-ecofix's stage moved 16.
 set eco_move_leaf_clock_buffers 1
+set eco_leaf_repeater_distance 400.0
 # SRAM clock pins over this slew (ns, slow corner) get a stronger driver: sign-off holds them to the SRAMs' Liberty
 # limit of 0.5952 ns, and failed u_bank[1].u_ram[1]'s A_CLK and B_CLK at 0.6135 ns in run base-steer, on a leaf net
 # of the register tree (clknet_7_67_0_clk_core_regs) whose sg13g2_buf_8 stood 225 um from them
@@ -397,7 +398,10 @@ proc buffer_slow_macro_inputs {prefix buffer_name slew offset near} {
 # end of a long branch (0.625 pF on the leaf net), and u_record.u_fifo.rd_data[60] was clocked 1.25 ns after
 # rd_data[62] at the slow corner, a hold miss of -0.453 ns at the fast corner and a clk_host port skew over the
 # 0.6 ns limit. Only a net whose loads are all registers (or the tree's dummy loads and diodes) is moved, and the
-# input wire of the moved buffer then carries the distance, with a single load.
+# input wire of the moved buffer then carries the distance, with a single load. Where the move is longer than
+# eco_leaf_repeater_distance, a repeater (the tree's sink buffer) at the midpoint drives that wire: in run
+# final-rebuild's first round the moved leaf buffers took 0.40 to 0.77 ns of slew at their inputs over 800 to
+# 1,000 um, and 15 record FIFO clock pins behind three of them read 0.230 to 0.281 ns at the slow corner.
 proc move_leaf_clock_buffer {net driver reach} {
   set inst [$driver getInst]
   if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} {
@@ -442,6 +446,23 @@ proc move_leaf_clock_buffer {net driver reach} {
   puts [format "moved leaf clock buffer %s from (%.1f, %.1f) to the centre of its %d register clock pins at (%.1f, %.1f) um" \
           [$inst getName] [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}] $registers \
           [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
+  # A repeater halves the long input wire that the move leaves
+  set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}]
+  if {$distance > $::eco_leaf_repeater_distance} {
+    set input [$inst findITerm A]
+    set input_net [$input getNet]
+    insert_buffer -buffer_cell $::cts_sink_buffer -net [get_nets [$input_net getName]] \
+      -load_pins [get_pins [pin_name $input]] \
+      -location [list [expr {($driver_x + $centre_x) / 2.0 / $dbu}] [expr {($driver_y + $centre_y) / 2.0 / $dbu}]] \
+      -buffer_name [$inst getName]_repeater -net_name [$inst getName]_repeater_net
+    set branch [$input getNet]
+    if {$branch eq $input_net} {
+      error "move_leaf_clock_buffer: no repeater in front of [$inst getName] after insert_buffer"
+    }
+    $branch setSigType CLOCK
+    puts [format "repeater for %s's input, %.1f um long, at (%.1f, %.1f) um" [$inst getName] $distance \
+            [expr {($driver_x + $centre_x) / 2.0 / $dbu}] [expr {($driver_y + $centre_y) / 2.0 / $dbu}]]
+  }
   return 1
 }
 
