@@ -401,7 +401,10 @@ proc buffer_slow_macro_inputs {prefix buffer_name slew offset near} {
 # input wire of the moved buffer then carries the distance, with a single load. Where the move is longer than
 # eco_leaf_repeater_distance, a repeater (the tree's sink buffer) at the midpoint drives that wire: in run
 # final-rebuild's first round the moved leaf buffers took 0.40 to 0.77 ns of slew at their inputs over 800 to
-# 1,000 um, and 15 record FIFO clock pins behind three of them read 0.230 to 0.281 ns at the slow corner.
+# 1,000 um, and 15 record FIFO clock pins behind three of them read 0.230 to 0.281 ns at the slow corner. Those
+# pins kept 0.227 to 0.293 ns with the repeaters in place, since the tree's dummy loads (clkload608, an
+# sg13g2_inv_1) stayed at the old place and the leaf net ran back to them (0.35 pF of wire on
+# clknet_4_1_0_clk_host): the dummy loads now move with the buffer.
 proc move_leaf_clock_buffer {net driver reach} {
   set inst [$driver getInst]
   if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} {
@@ -412,6 +415,7 @@ proc move_leaf_clock_buffer {net driver reach} {
   set sum_x 0
   set sum_y 0
   set registers 0
+  set dummies {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -429,6 +433,8 @@ proc move_leaf_clock_buffer {net driver reach} {
       incr sum_x $x
       incr sum_y $y
       incr registers
+    } else {
+      lappend dummies [$iterm getInst]
     }
   }
   if {$registers == 0} {
@@ -443,6 +449,11 @@ proc move_leaf_clock_buffer {net driver reach} {
   }
   lassign [$inst getLocation] old_x old_y
   $inst setLocation [expr {$old_x + $centre_x - $driver_x}] [expr {$old_y + $centre_y - $driver_y}]
+  # The tree's dummy loads go along, by the same step
+  foreach dummy $dummies {
+    lassign [$dummy getLocation] dummy_x dummy_y
+    $dummy setLocation [expr {$dummy_x + $centre_x - $driver_x}] [expr {$dummy_y + $centre_y - $driver_y}]
+  }
   puts [format "moved leaf clock buffer %s from (%.1f, %.1f) to the centre of its %d register clock pins at (%.1f, %.1f) um" \
           [$inst getName] [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}] $registers \
           [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
