@@ -165,12 +165,12 @@ Clocks and resets
      - 124.8 MHz (8.0128 ns)
      - 25 MHz (40 ns)
      - 250 ps
-     - base 2.23 to 3.14 ns, 1.02 to 1.48 ns; final 2.09 to 3.15 ns, 0.94 to 1.40 ns
+     - base 2.13 to 3.52 ns, 0.99 to 1.69 ns; final 2.24 to 2.99 ns, 1.00 to 1.39 ns
    * - ``clk_host``
      - 50 MHz (20 ns)
      - 25 MHz (40 ns)
      - 500 ps
-     - base 1.15 to 1.53 ns, 0.51 to 0.69 ns; final 1.23 to 2.25 ns, 0.55 to 1.13 ns
+     - base 1.11 to 1.83 ns, 0.49 to 0.87 ns; final 1.24 to 1.69 ns, 0.54 to 0.81 ns
 
 Hold uncertainty is 50 ps on both clocks. The two clocks are asynchronous to
 each other, and they meet inside the block only at the record FIFO and the
@@ -178,16 +178,16 @@ reset requests. ``clk_core`` is the 499.2 MHz chip rate divided by four. The ing
 budgets below count against the block's own ``clk_core``, so the channel
 estimator must be clocked by the same divided clock or a known phase of it.
 The insertion delays are the clock-tree arcs of each revision's Liberty views
-(functional mode, first table entry) from runs base-ecofix and final-ecofix
+(functional mode, first table entry) from runs base-rebuild and final-rebuild
 (views committed with this text), printed by ``scripts/view_arcs.py``. Each
 revision's tree was built on its own placement, and the two revisions' trees
 are not matched to each other, so a chip that takes either revision must
-balance its clock tree to the views of the revision that it takes. The final's
-``clk_host`` spread (1.23 to 2.25 ns at the slow corner) is wider than the
-base's (1.15 to 1.53 ns): the clock tree placed its ``clk_host`` leaf buffers
-500 to 900 um from the record FIFO's registers, and the final's ECO stage moved
-16 of them to their registers and put one far register, ``rd_data[18]``, behind
-a buffer of its own (run final-ecofix).
+balance its clock tree to the views of the revision that it takes. In both
+revisions the clock tree placed ``clk_host`` leaf buffers far from the record
+FIFO's registers, and the ECO stage moved them to their registers (runs
+base-rebuild and final-rebuild); in the final revision a repeater drives each
+leaf buffer moved over 400 um. The base's ``clk_host`` spread (1.11 to 1.83 ns
+at the slow corner) is the wider of the two.
 
 The port budgets in the constraints count from the mean clock arrival at the
 block's registers, not from the clock pin. The Liberty views contain the
@@ -196,10 +196,10 @@ latency of its own for the block. Balance the chip's clock tree so that the
 estimator's and the host's registers see their clock at about the block's
 mean insertion delay after the block's clock pin.
 
-Inside the block, 14 registers of ``clk_core`` in the base revision and
-40 in the final take their clock through a buffer or delay cell of their
+Inside the block, 56 registers of ``clk_core`` in the base revision and
+18 in the final take their clock through a buffer or delay cell of their
 own: useful skew that the ECO stage added where their setup missed and the
-paths that they launch had the slack (runs base-ecofix and final-ecofix; the
+paths that they launch had the slack (runs base-rebuild and final-rebuild; the
 own clock check lists each, and runs/rel-base-5.rst explains the step). None
 of them is a port register, so the port budgets and the views' port arcs do
 not depend on it.
@@ -434,7 +434,7 @@ and input slews apply instead. The models contain the port arcs, the clock
 insertion delays and setup and hold at the inputs. Paths that start and end
 inside the block are not in them.
 
-.. list-table:: Selected arcs of the functional views (ns), base / final, from runs base-ecofix and final-ecofix
+.. list-table:: Selected arcs of the functional views (ns), base / final, from runs base-rebuild and final-rebuild
    :header-rows: 1
 
    * - Arc
@@ -442,25 +442,25 @@ inside the block are not in them.
      - Typical
      - Fast
    * - ``cir_data`` setup to ``clk_core``, worst bit
-     - -0.19 / -1.12
-     - -0.24 / -0.77
-     - -0.24 / -0.57
+     - -0.62 / -1.19
+     - -0.47 / -0.81
+     - -0.38 / -0.59
    * - ``cir_data`` hold from ``clk_core``, worst bit
-     - 1.81 / 1.75
-     - 1.20 / 1.14
-     - 0.86 / 0.81
+     - 2.04 / 2.07
+     - 1.34 / 1.33
+     - 0.95 / 0.92
    * - ``clk_core`` to ``cir_ready``, 10 fF
-     - 3.63 / 3.67
-     - 2.33 / 2.33
-     - 1.60 / 1.58
+     - 3.51 / 3.40
+     - 2.26 / 2.19
+     - 1.56 / 1.51
    * - ``rec_ready`` setup to ``clk_host``
-     - 3.06 / 3.78
-     - 1.76 / 2.17
-     - 1.00 / 1.26
+     - 2.83 / 4.86
+     - 1.63 / 2.81
+     - 0.93 / 1.64
    * - ``clk_host`` to ``rec_data``, 20 fF, slowest bit
-     - 2.97 / 3.86
-     - 1.89 / 2.44
-     - 1.27 / 1.63
+     - 2.32 / 2.74
+     - 1.47 / 1.80
+     - 0.98 / 1.24
 
 ``scripts/view_arcs.py`` prints these from the three functional views. It
 takes the largest of any bit and either edge, and for the output arcs it
@@ -472,16 +472,15 @@ delay, which the chip tree must match as described under clocks.
 What was run on the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The committed views of the base were built by run base-ecofix, and those of
-the final by run final-ecofix, each from its database after the ECO stage,
-fill and GDS. In each run's whole sign-off run, the
-sign-off tool's ``rebuilt`` check compared them with a fresh build and passed
-(7 of 7 files equal), and the ``ir``, ``drc`` and ``lvs`` checks passed on the
-same layout. The base's views carry met timing (its sign-off run read SIGNOFF
-PASS). The final's do not: it misses setup by 0.120 ns on five internal paths
-of lane 0, its ``clk_host`` port registers spread over 0.681 ns at the slow
-corner (at most 0.6), and five input pins of its steering SRAM exceed their
-slew limit. The drop figures above are from
+The committed views of the base were built by run base-rebuild (ECO stage
+of commit 5c9d670), and those of the final by run final-rebuild (ECO stage of
+commit bb15e3b), each from its database after the ECO stage, fill and GDS. In
+each run's whole sign-off run, the sign-off tool's ``rebuilt`` check compared
+them with a fresh build and passed (7 of 7 files equal), and the ``ir``,
+``drc`` and ``lvs`` checks passed on the same layout. The base's views carry
+met timing (its sign-off run read SIGNOFF PASS). The final's do not: it misses
+setup by 0.054 ns on one internal path, the enable of the correlator's clock
+gate. The drop figures above are from
 run r6a and were not read again for these databases. The SDC files were
 written by OpenSTA from the mode constraints and were not read back by
 another tool.

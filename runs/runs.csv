@@ -100,3 +100,7 @@ base-ecofix,a06b5b7,ECO stage,0.022,0.000,0.036,0,0,1163239,"base on base-steer'
 signoff-base-ecofix,a06b5b7,sign-off (whole),0.022069,,0.035942,,0,1163239,base; recorded with --record; SIGNOFF PASS 29 passed; clk_host port skew 0.22466 ns; clock-pin slew 103.79 ps; own: clock check 0.904 ns and 2 SRAM clock pins fail; floorplan scan shift reset pass
 final-ecofix,ee4823e,ECO stage,-0.120,,0.019,0,0,1258560,"final; global and detailed routing again (same figures as final-steer); first ECO stage at a06b5b7 stopped in round 2 (clk_host leaf buffers far from their registers, hold -0.453 ns); stage of ee4823e: rounds -0.455 -0.294 -0.308 -0.120 -0.135 ns; round 4 kept; hold met"
 signoff-final-ecofix,ee4823e,sign-off (whole),-0.119605,,0.012323,,0,1258560,final; recorded with --record; pending rows set from a run of the timing groups before it; SIGNOFF OPEN 27 passed; open: slack (setup 5 endpoints z_q) clocks (clk_host port skew 0.681 ns; 4 pins 267.92 ps) electrical (steering SRAM A_ADDR[5] 1.214 ns); own: clock check 0.707 ns and floorplan 63.86% fail; scan shift reset pass
+base-rebuild,5c9d670,ECO stage,0.020,0.000,0.049,0,0,1164910,"base from synthesis on the RTL of caac6df; ECO stage of e5bb736 stopped (SRAM clock upsize put back); stage of 5c9d670 rounds -0.220 +0.020 ns, met after 2 rounds; later stages of 02d5b3a and bb15e3b met too but bb15e3b read clk_host port skew 0.61287 ns in the timing groups, so the 5c9d670 layout went on"
+signoff-base-rebuild,5c9d670,sign-off (whole),0.02068,,0.018794,,0,1164910,base; recorded with --record; SIGNOFF PASS 29 passed; clk_host port skew 0.57529 ns; clock-pin slew 93.68 ps; own: clock check 1.488 ns and u_bank[0].u_ram[1] clock pins 0.110 ns late fail; floorplan scan shift reset pass
+final-rebuild,bb15e3b,ECO stage,-0.117,,0.044,0,0,1255970,"final from synthesis on the RTL of caac6df; ECO stages of e5bb736 5c9d670 02d5b3a stopped (leaf clock buffers moved 800 to 1000 um with long input wires, then dummy loads left behind); stage of bb15e3b with ECO_ROUNDS=2: rounds -0.136 -0.117 ns, 0 electrical misses"
+signoff-final-rebuild,bb15e3b,sign-off (whole),-0.054149,,0.047123,,0,1255970,final; recorded with --record; pending row set from a run of the timing groups; SIGNOFF OPEN 29 passed; open: slack (1 endpoint refine_next_valid to the correlator clock-gate enable); own: clock check 0.731 ns and floorplan 63.73% fail; scan shift reset pass

@@ -14,11 +14,10 @@ and pin list.
 
 ![Routed layout](doc/figures/routed.png)
 
-The routed picture shows the base revision from run base-ecofix (RTL of commit d701cb6, routed with the flow of
-commit ce94e9b, ECO stage of commit a06b5b7, drawn from its GDS by `flow/routed_image.py`): eight 512x32 CIR SRAMs
-(blue) in two columns of four rows facing each other across channels C1 and C2, the 64x64 steering
-SRAM in band M, the east region with the lanes, winner and record FIFO, the vertical TopMetal1 supply straps, and the
-empty keep-out at the south-east corner.
+The routed picture shows the base revision from run base-rebuild (RTL of commit caac6df, flow of commit 5c9d670,
+drawn from its GDS by `flow/routed_image.py`): eight 512x32 CIR SRAMs (blue) in two columns of four rows facing each
+other across channels C1 and C2, the 64x64 steering SRAM in band M, the east region with the lanes, winner and
+record FIFO, the vertical TopMetal1 supply straps, and the empty keep-out at the south-east corner.
 
 ![Placement by unit](doc/figures/units.png)
 
@@ -30,31 +29,26 @@ split between the banks and the lanes whose results it takes. No unit is guided 
 
 ## State of the revisions
 
-The base revision is signed off: its whole sign-off run read `SIGNOFF PASS pex_base: 29 passed` (run base-ecofix,
-recorded; runs/base-ecofix.rst). The final revision is not signed off (see below), so no release is made from this
-commit. Both revisions are built from the RTL of commit d701cb6, which takes the asynchronous core reset off the
-registers that drive the steering SRAM, so that a core reset during a table load can no longer move the SRAM's
-inputs between clock edges.
+Neither revision is signed off, so no release is made from this commit. A revision is signed off only when one
+`make signoff` run gives SIGNOFF PASS and every own script passes. Both revisions are built from the RTL of commit
+caac6df, whose steering-table write takes its address and data from the skid buffer's head, so that a core reset
+between clock edges can decide only whether the write in flight happens.
 
-- Base revision, run base-ecofix: run base-steer's routed database (flow of commit ce94e9b) with the ECO stage of
-  commit a06b5b7, which met timing after two rounds. Sign-off: setup +0.022 ns, hold +0.036 ns, clk_host port
-  skew 0.225 ns (at most 0.6), clock-pin slew 103.79 ps at the typical corner (at most 150), every SRAM pin within
-  its slew limit, no antenna net, DRC, LVS, IR (0.088%), equivalence, gate-level simulation, mutants and goals
-  passing. Its own scripts pass but for the clock check's skew target (0.904 ns against the 0.30 ns aimed at).
-- Final revision, run final-ecofix (runs/final-ecofix.rst): routing again (the same figures as run final-steer) and
-  the ECO stage of commit ee4823e, which kept its fourth round. The whole sign-off run (recorded) read
-  `SIGNOFF OPEN pex_final (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: lock, levels, faults, record`.
-  Open on their pending rows: setup -0.120 ns on 5 endpoints of lane 0, clk_host port skew 0.681 ns (at most 0.6)
-  and 4 register clock pins over 150 ps (267.92 ps), and 5 input pins of the steering SRAM over their slew limit
-  (`A_ADDR[5]` at 1.214 ns against 0.5952). Hold (+0.012 ns), antennas, `frozen` (pins and outline equal to run
-  base-ecofix's), DRC, LVS, IR (0.067%), equivalence, gate-level simulation, mutants and goals pass. Its own clock
-  check and its floorplan check on the final database fail (0.707 ns; 63.86% against 62%).
-- The ECO stage of run base-steer took out nearly every buffer that setup repair had put in, chained buffers in
-  front of far clk_host register clock pins, and left SRAM clock pins alone; commit a06b5b7 mends those causes
-  (runs/base-ecofix.rst), and commit ee4823e adds, for the final revision only, a move of leaf clock buffers that
-  stand far from their registers.
-- The steps of `make signoff-level` were run by hand in each clone (flow, views, sign-off command, own scripts), not
-  as one `make signoff`.
+- Base revision, run base-rebuild (runs/base-rebuild.rst): synthesis to GDS with the flow of commit 5c9d670. Its whole
+  sign-off run (recorded) read `SIGNOFF PASS pex_base: 29 passed; not applicable: lock, frozen, levels, faults, record`. It is not signed off, because its own clock check fails: clk_core's
+  registers spread over 1.488 ns against the 0.30 ns aimed at, and u_bank[0].u_ram[1]'s clock pins arrive 0.110 ns after their capture registers (they should lead by 0 to 0.30 ns). Its floorplan check (48.75% at the start, 59.10% on the final database), scan shift and reset simulations pass.
+- Final revision, run final-rebuild (runs/final-rebuild.rst): synthesis to GDS with the flow of commit bb15e3b, the
+  landed flow, with two ECO rounds (`ECO_ROUNDS=2`) instead of five, so that its sign-off could end within the
+  session. Its whole sign-off run (recorded) read `SIGNOFF OPEN pex_final (not signed off): 29 passed; open: slack; not applicable: lock, levels, faults, record`. Open on its pending row: setup -0.054 ns on one
+  endpoint, the enable of the correlator's clock gate from `u_refine.refine_next_valid`. Its own clock check (0.731 ns; 3 SRAM clock pins up to 0.204 ns late) and its floorplan check on the final database (63.73% placed with repair buffers against the check's 62%) fail; scan shift and reset pass.
+- No `make signoff` run produced these layouts. In a clone of its own, each level ran the steps of
+  `make signoff-level` as separate commands: `make gds`, `make views views-update`, a run of the command's timing
+  groups to set the pending rows, then `make signoff-command` (`--record`) beside `make signoff-scripts`. The ECO stage
+  was started again on the same routed database after each of three faults found in its rounds (runs/base-rebuild.rst,
+  runs/final-rebuild.rst). The base's layout keeps the ECO stage of commit 5c9d670: the landed stage (commit bb15e3b)
+  adds a repeater in front of leaf clock buffers moved over 400 um and moves the tree's dummy loads with them, and
+  on the base it gave clk_host port skew 0.61287 ns (at most 0.6) in a run of the command's timing groups, so that
+  layout was not carried on to the whole sign-off run. `make` on this commit therefore rebuilds the final's layout but not the base's.
 
 ## Targets and results
 
@@ -62,33 +56,35 @@ Figures are from the slow corner (1.08 V, 125 C) with 5% OCV unless a row says o
 
 | Target | Requirement | Base revision (pex_base) | Final revision (pex_final) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (run base-ecofix, recorded) | not signed off: SIGNOFF OPEN with 27 checks passed, slack, clocks and electrical open on pending rows (run final-ecofix, recorded) |
-| Setup, clk_core | >= 0 | met, +0.022 ns (base-ecofix; 14 registers given useful skew by its ECO rounds) | -0.120 ns on 5 endpoints, `u_lane[0].u_unit.high_iq[0]` to `z_q` (final-ecofix) |
-| Hold, both corners, both modes | >= 0 | met, +0.036 ns (base-ecofix) | met, +0.012 ns (final-ecofix) |
-| Clock-pin slew, typical corner | 150 ps | 103.79 ps, 0 of 7,306 pins over; port-register skew 0.246 ns clk_core (limit 0.5), 0.225 ns clk_host (limit 0.6) (base-ecofix) | 267.92 ps on 4 of 8,050 pins; clk_host port-register skew 0.681 ns at the slow corner (limit 0.6) (final-ecofix) |
-| Static IR drop | 3% per rail | pass, 0.088%, fed at the crossings of an assumed chip TopMetal2 grid (base-ecofix) | pass, 0.067%, same feed (final-ecofix) |
-| DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (base-ecofix) | DRC clean (density not checked by the command), LVS clean (final-ecofix) |
-| Antennas | none | none (base-ecofix) | none (final-ecofix) |
+| Sign-off | SIGNOFF PASS and every own script passing | not signed off: `SIGNOFF PASS pex_base: 29 passed; not applicable: lock, frozen, levels, faults, record` from the command, own clock check fails (run base-rebuild, recorded) | not signed off: `SIGNOFF OPEN pex_final (not signed off): 29 passed; open: slack; not applicable: lock, levels, faults, record`, slack open on its pending row (run final-rebuild, recorded) |
+| Setup, clk_core | >= 0 | met, +0.021 ns (base-rebuild) | -0.054 ns on 1 endpoint, `u_refine.refine_next_valid` to the correlator's clock-gate enable (final-rebuild) |
+| Hold, both corners, both modes | >= 0 | met, +0.019 ns (base-rebuild) | met, +0.047 ns (final-rebuild) |
+| Clock-pin slew, typical corner | 150 ps | 93.68 ps, 0 of 7,306 pins over; port-register skew 0.21672 ns clk_core (limit 0.5), 0.57529 ns clk_host (limit 0.6) (base-rebuild) | 96.674 ps, 0 of 8,050 pins over; port-register skew 0.23705 ns clk_core (limit 0.5), 0.25612 ns clk_host (limit 0.6) (final-rebuild) |
+| Static IR drop | 3% per rail | pass, 0.068% (VSS) and 0.059% (VDD), fed at the crossings of an assumed chip TopMetal2 grid (base-rebuild) | pass, 0.070% (VSS) and 0.063% (VDD), same feed (final-rebuild) |
+| DRC, LVS | clean | DRC clean (density not checked by the command), LVS clean (base-rebuild) | DRC clean (density not checked by the command), LVS clean (final-rebuild) |
+| Antennas | none | none (base-rebuild) | none (final-rebuild) |
 | Path turnaround (cycles per path - 16384 / lanes) | at most 100 base, 116 final | 65.7 (5,527 cycles, 3 lanes; bench) | 80.7 (5,542 cycles, 3 lanes; bench) |
 | Beamscan lanes | 3 to 6 | 3 | 3 |
-| Cells (synthesis, without ABC buffers) | about 30,500 base, 33,000 final | 52,412 | 56,886 (+8.5%) |
-| Starting utilization | 48% base, about 52% final | 48.75% (`make check-floorplan`, base-ecofix); 58.98% placed with repair buffers on the final database (at most 62%) | 53.26% (final-ecofix); 63.86% placed with repair buffers on the final database, over the check's 62%, which fails |
-| Outline | 3:2, fixed at RTL freeze | 2,343.36 x 1,562.24 um; die area within the locked range (goals) | the same; pins and outline equal to run base-ecofix's (`frozen`) |
-| Scan shift, all eight chains | passes | passes (`make check-scan-shift`, base-ecofix) | passes (final-ecofix) |
-| No unknown control output after reset | passes | passes (`make check-reset-x`, base-ecofix) | passes (final-ecofix) |
-| Steering SRAM inputs change only at clk_core edges | passes | passes on the RTL (`make check-steer-pins`) | passes on the RTL |
-| Clock skew over the registers (own check) | 0.30 ns aimed at | 0.904 ns over 7,207 registers, and 2 SRAM clock pins (`u_bank[0].u_ram[0]`) up to 0.073 ns late, which fails the check (`make check-clocks`, base-ecofix); 0.636 ns in clean-base on the RTL before d701cb6 | 0.707 ns over 7,925 registers, and `u_bank[0].u_ram[0]` B_CLK 0.080 ns late, which fails the check (final-ecofix) |
+| Cells (synthesis, without ABC buffers) | about 30,500 base, 33,000 final | 52,432 | 56,987 (+8.7%) |
+| Starting utilization | 48% base, about 52% final | 48.75% (`make check-floorplan`, base-rebuild); 59.10% placed with repair buffers on the final database (at most 62%) | 53.27% (final-rebuild); 63.73% placed with repair buffers on the final database, over the check's 62%, which fails |
+| Outline | 3:2, fixed at RTL freeze | 2,343.36 x 1,562.24 um; die area within the locked range (goals) | the same; pins and outline equal to run base-rebuild's (`frozen`) |
+| Scan shift, all eight chains | passes | passes (`make check-scan-shift`, base-rebuild) | passes (final-rebuild) |
+| No unknown control output after reset | passes | passes (`make check-reset-x`, base-rebuild) | passes (final-rebuild) |
+| Steering SRAM inputs and the next values of its write address and data change only at clk_core edges | passes | passes on the RTL (`make check-steer-pins`) | passes on the RTL |
+| Clock skew over the registers (own check) | 0.30 ns aimed at | 1.488 ns over 7,165 registers (56 with useful skew apart), and `u_bank[0].u_ram[1]`'s A_CLK and B_CLK 0.110 ns late, which fails the check (`make check-clocks`, base-rebuild) | 0.731 ns over 7,947 registers (18 with useful skew apart), and 3 SRAM clock pins of `u_bank[1]` up to 0.204 ns late, which fails the check (final-rebuild) |
 
-Runs are recorded in `runs/` (base-ecofix.rst, final-ecofix.rst, base-steer.rst, final-steer.rst, clean-base.rst, fin-eco40.rst, clock-layers.rst, rel-base-7.rst, fin-csa-2.rst, cts-balance.rst, fin-disp.rst, fin-csa.rst, rel-base-6.rst, eco-f.rst, fin-rg.rst, rel-base-5.rst, useful-skew.rst, fin-band.rst, rel-base-3.rst, eco-apart.rst, rel-base-2.rst, route-r6a.rst, eco-trials.rst, eco-rounds.rst, rel-base.rst, rel-final.rst,
+Runs are recorded in `runs/` (base-rebuild.rst, final-rebuild.rst, base-ecofix.rst, final-ecofix.rst, base-steer.rst, final-steer.rst, clean-base.rst, fin-eco40.rst, clock-layers.rst, rel-base-7.rst, fin-csa-2.rst, cts-balance.rst, fin-disp.rst, fin-csa.rst, rel-base-6.rst, eco-f.rst, fin-rg.rst, rel-base-5.rst, useful-skew.rst, fin-band.rst, rel-base-3.rst, eco-apart.rst, rel-base-2.rst, route-r6a.rst, eco-trials.rst, eco-rounds.rst, rel-base.rst, rel-final.rst,
 fin-first.rst, fin-second.rst, closure-trials.rst and the table runs.csv).
 
 ## Status
 
 The RTL of the base revision was frozen at commit e4913c1 (see the design specification, section RTL freeze).
-Commit d701cb6 changed the RTL of both revisions after the freeze: the registers that drive the steering SRAM have
-no reset, so that the table keeps every word through a core reset (interface specification, Resets), and the sub-bin
-fit's assertion compares N and D in their full width. The final revision's logic lies under `PEX_SUBBIN`. The outline
-was sized from the base RTL and stays for the final revision.
+Commits d701cb6 and caac6df changed the RTL of both revisions after the freeze: the registers that drive the steering
+SRAM have no reset, and its write address and data registers load from the skid buffer's head STEER decode, so that
+the table keeps every word through a core reset (interface specification, Resets); and the sub-bin fit's assertion
+compares N and D in their full width. The final revision's logic lies under `PEX_SUBBIN`. The outline was sized from
+the base RTL and stays for the final revision.
+
 
 Closed:
 
@@ -100,87 +96,75 @@ Closed:
   final, which pass under the sign-off tool. Run reset_core ends with a table load that three core resets interrupt
   between clock edges (case steer_reset), and run subbin includes a winner with D = 2^32 on both axes (case
   subbin_full_scale); both failed on the RTL before d701cb6. Coverage and mutants pass for both revisions.
-- The steering SRAM's inputs change only at rising `clk_core` edges through a table load with resets
-  (`make check-steer-pins` on both revisions' RTL, with a self-test that puts the reset back).
+- The steering SRAM's inputs, and the next values of the registers that hold its write address and data, change
+  only at rising `clk_core` edges through a table load that core resets interrupt at three phases (`make
+  check-steer-pins` on both revisions' RTL). The next-value check failed on the RTL before caac6df, with
+  `pop_config` falling at each reset. Its self-test damages a copy of the RTL in two ways (the reset put back on the
+  registers, and `pop_config` as the load enable) and expects the check to fail on each.
 - The flow from synthesis to GDS with an ECO stage on the routed database (`flow/`). Its extraction and Liberty are
-  those of sign-off, so its slack equals sign-off's (+0.022069 ns from sign-off against +0.022 ns from the stage on
-  run base-ecofix, -0.11961 against -0.120 ns on run final-ecofix). Commit a06b5b7 mended the stage's rounds: they
-  take out only runs of four or more chained rebuffer cells (before, nearly every buffer that setup repair put in),
-  group far register clock pins by span and never chain those buffers, give SRAM clock pins over 0.56 ns an
-  `sg13g2_buf_16` driver, allow partial useful skew, run setup repair without pin swaps, count SRAM inputs over their
-  own slew limit, and rank rounds by kinds of miss before slack. Commit ee4823e moves far leaf clock buffers to their
-  registers in the final revision only.
-- The base revision is signed off on the RTL of d701cb6: run base-ecofix, `SIGNOFF PASS pex_base: 29 passed`.
+  those of sign-off. Its rounds take out only runs of four or more chained rebuffer cells, group far register clock
+  pins by span and never chain those buffers, move leaf clock buffers that stand far from their registers (with the
+  tree's dummy loads, and a repeater in front of a move over 400 um), give SRAM clock pins over 0.56 ns a stronger
+  driver or, where the driver stands over 100 um away, a buffer of their own, buffer SRAM input pins over 0.5 ns
+  next to the SRAM, allow partial useful skew, run setup repair without pin swaps, and rank rounds by kinds of miss
+  before slack.
 - The project's own scripts, each with a self-test on damaged inputs: the floorplan and scan check, the clock check,
   the scan shift simulation, the four-state reset simulation and the steering SRAM input check.
 - CI runs both revisions' function checks, the base's flow through global placement with its early run and floorplan
   check, the final's early run on its synthesized netlist and the steering SRAM input check. A rehearsal of `.ci/run`
-  on a clean clone with an empty HOME passed in 814 s at commit 0772ba9 (and in 866 s at 4e4666c, beside run
-  final-ecofix's ECO stage); the last landed CI took 905 s.
-- Hand-off views of both revisions from runs base-ecofix and final-ecofix (`make views`), integration notes
+  on a clean clone with an empty HOME passed at commit bb15e3b in 1,040 s, at the lowest priority beside two ECO
+  stages; the last landed CI took 749 s.
+- Hand-off views of both revisions from runs base-rebuild and final-rebuild (`make views`), integration notes
   (`doc/integration.rst`), and IR-drop sources where an assumed chip TopMetal2 grid crosses the block's TopMetal1
-  straps (`make power-sources`). The final's views carry the misses listed below.
-- The ECO stage dates its copy of a kept database (commit 5cfb8fd): in runs base-ecofix and final-ecofix the stage
-  kept a round, and `make views` after it ran no stage again.
-- On the RTL before d701cb6, run clean-base took the base to SIGNOFF OPEN with only the die-area misstatement open, by
-  one `make signoff-level` from a clean clone, and run fin-eco40 met setup and hold on the final revision at sign-off.
-  Those layouts carry the steering defect and are not rebuilt by the present tree.
+  straps (`make power-sources`). The final's views carry its setup miss.
 
 Open:
 
-- The final revision's setup: -0.120 ns on 5 endpoints, `u_lane[0].u_unit.high_iq[0]` to `z_q` (run final-ecofix).
-  The `z_q` registers stand about 1,200 um from the lane's adder, next to the subtraction that their outputs feed,
-  and the paths that they launch keep only 0.1 to 0.9 ns, so useful skew could take part of the miss only. The ECO
-  stage read -0.455, -0.294, -0.308, -0.120 and -0.135 ns in its five rounds and kept round 4. Before d701cb6 the same
-  paths met timing (run fin-eco40).
-- The final revision's clocks: clk_host's port registers spread over 0.681 ns at the slow corner (limit 0.6;
-  `u_record.u_fifo.rd_data[18]` late, behind the ECO stage's buffer for a far clock pin), and 4 register clock pins
-  exceed 150 ps at the typical corner (worst 267.92 ps). The clock tree placed the final's clk_host leaf buffers 500
-  to 900 um from their registers; the ECO stage moved 16 of them. The base's tree has the same fault (a trial moved 11
-  of its leaf buffers), though its sign-off passed.
-- The final revision's electrical check: the steering SRAM's `A_ADDR[5]`, `A_ADDR[2]`, `A_ADDR[4]`, `A_ADDR[1]` and
-  `A_WEN` exceed their slew limit at every corner (worst 1.214 ns against 0.5952 ns at the slow corner). Their drivers
-  stand above the SRAM and the pins on its bottom edge, and the ECO rounds' `repair_design` did not buffer those nets.
-- Clock skew over the registers (own check): 0.904 ns in the base and 0.707 ns in the final against the 0.30 ns
-  aimed at, with SRAM clock pins up to 0.073 ns (base) and 0.080 ns (final) late. Four attempts on the tree, on the RTL before
-  d701cb6, are recorded in runs/closure-trials.rst, runs/cts-balance.rst and runs/clock-layers.rst (best 0.636 ns).
-  Their cause is the tree builder's long upper levels; the designed trunk of the plan is not built. The check keeps a
-  register out of the item by the name of its clock driver (`eco_skew_*`), so a register put behind a buffer of that
-  name by other means would also be left out.
-- The final revision's floorplan check fails on its final database: 63.86% placed with repair buffers against its own
-  bound of 62% (53.26% at the start and 59.13% after placement, both passing).
+- Neither revision is signed off (see State of the revisions): the base on its own clock check, the final on setup
+  and its own scripts.
+- The final revision's setup: -0.054 ns on 1 endpoint, `u_refine.refine_next_valid` to the enable of the
+  correlator's clock gate, which is timed against the gate's early clock (run final-rebuild). The ECO stage ran two
+  of its five rounds (-0.136 and -0.117 ns on its own session, whose worst paths are the `rst_core_n` recovery paths
+  described below).
+- Clock skew over the registers (own check): 1.488 ns in the base and 0.731 ns in the final against
+  the 0.30 ns aimed at, with SRAM clock pins up to 0.110 ns (base) and 0.204 ns (final) late: the pins that the ECO stage gave a buffer of their own (`u_bank[0].u_ram[1]` in the base, `u_bank[1].u_ram[1]` in the final) are among them. Four attempts on the tree, on the RTL before d701cb6, are recorded in
+  runs/closure-trials.rst, runs/cts-balance.rst and runs/clock-layers.rst (best 0.636 ns). Their cause is the tree
+  builder's long upper levels; the designed trunk of the plan is not built. The check keeps a register out of the
+  item by the name of its clock driver (`eco_skew_*`), so a register put behind a buffer of that name by other
+  means would also be left out.
+- The final revision's floorplan check fails on its final database: 63.73% placed with repair buffers against its own
+  bound of 62% (53.27% at the start and 59.04% after placement, both passing).
+- The clock tree places clk_host's leaf buffers up to 1,000 um from the record FIFO's registers in both revisions;
+  only the ECO stage moves them. The cause inside the tree builder was not looked for.
+- The base's layout was made by the ECO stage of commit 5c9d670, not by the landed one (see State of the revisions).
+  The landed stage's repeater and dummy-load steps were run on the final revision only; on the base they gave
+  clk_host port skew 0.61287 ns, and the cause of that skew (`u_core_request_sync.q` clocked at 2.126 ns against a
+  mean of 1.513 ns) was not looked for.
 - Global routing: after antenna repair, OpenROAD's estimate found no global route (EST-0005) on run base-steer's first
-  try, although `check_antennas` had just passed. The stage now routes again when that happens (commit ce94e9b),
-  which left 61 antenna nets for detailed routing's repair. The cause inside OpenROAD was not looked for.
+  try, although `check_antennas` had just passed. The stage now routes again when that happens (commit ce94e9b). The
+  cause inside OpenROAD was not looked for.
 - OpenROAD crashed in five ECO rounds before commit a06b5b7, each inside `repair_timing` in a global router callback
-  (`SwapPinsMove` to `GlobalRouter::addDirtyNet` in run final-steer's round 4). Setup repair now runs without pin
-  swaps, and no round crashed in runs base-ecofix (2 rounds) and final-ecofix (6 rounds in two stages); the crash
-  itself is not mended, only avoided.
+  (`SwapPinsMove` to `GlobalRouter::addDirtyNet`). Setup repair now runs without pin swaps, and no round crashed since;
+  the crash itself is not mended, only avoided.
 - The ECO stage's round repairs slew on Steiner estimates before it routes and adds antenna diodes, and nothing
   repairs after that. The stage counts misses against its own slow-corner bounds (data pins over 2.3 ns, register
   clock pins over 0.225 ns, SRAM inputs over their own limit), which were set from one database, since the flow does
   not load the typical corner.
-- On the final revision, setup repair's rebuffer cells still came in runs of four or more, which the rounds take out:
-  121 of 137 in round 1 of run final-ecofix, 63 of 64 in round 3. Whether those runs were repeaters on long nets or
-  strings on side paths was not looked at.
-- The ECO stage chooses its round by the figures of its extraction session (`flow/extract.tcl`). On run fin-eco40's
-  round 2 that session read -0.0005 ns, while the next round's session on the same SPEF files read +0.029 ns and
-  sign-off +0.0287 ns. The cause was not looked for.
-- The layouts were not rebuilt by the landed flow. Run base-ecofix ran the ECO stage of commit a06b5b7 and run
-  final-ecofix that of commit ee4823e. The landed stage differs from the base's by the final-only move of leaf clock
-  buffers and by `split_pins_by_span`, rewritten at commit 491db9a to call `split_pins_by_location`; that rewrite
-  returned the same groups as the old procedure on 3,000 random pin sets, but no run has used it.
-- A core reset that falls within a register's setup or hold window at a `clk_core` edge can still leave the steering
-  write registers with a mix of old and new values, because their next values come from logic that the reset clears
-  between edges; a write could then land at a wrong address. Nothing times this, and no simulation can show it.
+- Setup repair's rebuffer cells still come in runs of four or more, which the rounds take out: 20 of 26 chained in
+  round 2 of run final-rebuild (121 of 137 in round 1 of run final-ecofix; none in run base-rebuild). Whether those
+  runs were repeaters on long nets was not looked at.
+- The ECO stage chooses its round by the figures of its extraction session (`flow/extract.tcl`), and two sessions on
+  the same SPEF files can differ: in run base-rebuild's fourth ECO stage (not the one kept) the stage read +0.026 ns
+  on its kept round and the next round's session +0.039 ns. The cause was not looked for.
 - The flow's own session times the reset pins through the test-mode bypass against the functional 8 ns bound (see
-  runs/route-r6a.rst).
-- Not done: `make signoff` for both levels in one invocation. Run base-steer took about 4 h 10 min to GDS beside run
-  final-steer; run base-ecofix's ECO stage took 48 minutes and run final-ecofix's 101 minutes (five rounds), and each sign-off
-  run about 45 minutes.
+  runs/route-r6a.rst); in run final-rebuild those recovery paths from `rst_core_n` were the ECO stage's worst
+  (-0.122 ns), while sign-off passed them.
+- Not done: `make signoff` for both levels in one invocation. In runs base-rebuild and final-rebuild, synthesis to
+  detailed routing took about 90 minutes side by side at 7 threads each, an ECO stage of two rounds 35 to 50
+  minutes, and each sign-off run about 45 minutes.
 
-Every miss of the final revision stands in `signoff/pending` with its figure and cause. Under the project's own keys
-`clock_check` and `floorplan_check` stand the clock check's skew target and the final's placed utilization.
+Every miss stands in `signoff/pending` with its figure and cause. Under the project's own keys `clock_check` and
+`floorplan_check` stand the clock check's skew target and the final's placed utilization.
 
 ## Using the repository
 
