@@ -120,8 +120,10 @@ Closed:
 
 Open:
 
-- Neither revision is signed off (see State of the revisions): the base on its own clock check, the final on setup
-  and its own scripts.
+- Neither revision is signed off (see State of the revisions). The base revision's command run read SIGNOFF PASS, but
+  its own clock check fails (1.488 ns against the 0.30 ns aimed at); the final misses setup (-0.054 ns) and its own
+  clock and floorplan checks. No `make signoff` run produced either layout: their steps ran as separate make
+  commands in clones, and the base's layout keeps the ECO stage of commit 5c9d670.
 - The final revision's setup: -0.054 ns on 1 endpoint, `u_refine.refine_next_valid` to the enable of the
   correlator's clock gate, which is timed against the gate's early clock (run final-rebuild). The ECO stage ran two
   of its five rounds (-0.136 and -0.117 ns on its own session, whose worst paths are the `rst_core_n` recovery paths
