@@ -472,18 +472,17 @@ delay, which the chip tree must match as described under clocks.
 What was run on the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The committed views of the base were built by run base-rebuild (ECO stage
-of commit 5c9d670), and those of the final by run final-rebuild (ECO stage of
-commit bb15e3b), each from its database after the ECO stage, fill and GDS. In
-each run's whole sign-off run, the sign-off tool's ``rebuilt`` check compared
-them with a fresh build and passed (7 of 7 files equal), and the ``ir``,
-``drc`` and ``lvs`` checks passed on the same layout. The base's views carry
-met timing (its sign-off run read SIGNOFF PASS). The final's do not: it misses
-setup by 0.054 ns on one internal path, the enable of the correlator's clock
-gate. The drop figures above are from
-run r6a and were not read again for these databases. The SDC files were
-written by OpenSTA from the mode constraints and were not read back by
-another tool.
+The committed views of the base were built by run base-rebuild (ECO stage of
+commit 5c9d670), and those of the final by run final-rebuild (ECO stage of
+commit bb15e3b with two rounds, ``ECO_ROUNDS=2``), each from its database
+after the ECO stage, fill and GDS. In each run's whole sign-off run, the
+sign-off tool's ``rebuilt`` check compared them with a fresh build and passed
+(7 of 7 files equal), and the ``ir``, ``drc`` and ``lvs`` checks passed on the
+same layout. The base's views carry met timing (its sign-off run read SIGNOFF
+PASS). The final's do not: it misses setup by 0.054 ns on one internal path,
+the enable of the correlator's clock gate. The drop figures above are from run
+r6a and were not read again for these databases. The SDC files were written by
+OpenSTA from the mode constraints and were not read back by another tool.
 
 Not run: the views were not used in a chip-level run. The Liberty views were
 not compared with flat timing of the block inside a chip, and the LEF

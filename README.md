@@ -48,7 +48,9 @@ between clock edges can decide only whether the write in flight happens.
   runs/final-rebuild.rst). The base's layout keeps the ECO stage of commit 5c9d670: the landed stage (commit bb15e3b)
   adds a repeater in front of leaf clock buffers moved over 400 um and moves the tree's dummy loads with them, and
   on the base it gave clk_host port skew 0.61287 ns (at most 0.6) in a run of the command's timing groups, so that
-  layout was not carried on to the whole sign-off run. `make` on this commit therefore rebuilds the final's layout but not the base's.
+  layout was not carried on to the whole sign-off run. `make RUN=pex_final ECO_ROUNDS=2` on this commit rebuilds the
+  final's layout; a plain `make` gives the ECO stage five rounds and may keep another round's database. The base's
+  layout needs the ECO stage of commit 5c9d670.
 
 ## Targets and results
 
